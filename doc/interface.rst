@@ -81,6 +81,13 @@ No port accepts a transfer while the logic behind it is in reset: ``pix*_ready``
 is 0, ``evt_valid`` is 0, and an AHB-Lite transfer to any address gets ERROR
 while the core is in reset.
 
+The AHB-Lite slave leaves reset two ``hclk`` edges after ``hresetn`` rises,
+like every master and slave of the fabric, whose resets pass through
+synchronizers of the same length. The first transfer can therefore be
+presented in the first cycle after the slave's own release. A transfer
+presented in the two cycles before it meets a slave that is still in reset
+(``ahb_hreadyout`` 1, ``ahb_hresp`` 0) and is not performed.
+
 Top-level ports
 ---------------
 
@@ -414,7 +421,7 @@ Pixel i with 1 ≤ i ≤ 2046 is a peak when r(i) ≥ COMB_THRESHOLD, r(i) > r(i
 and r(i) ≥ r(i+1). At most one pixel of two neighbours can be a peak. With
 a = r(i) − r(i−1) and b = r(i) − r(i+1), the sub-pixel offset in 1/64 pixel is
 
-    q = sign(a − b) · floor(32 · |a − b| / (a + b)),
+    q = sign(a − b) · floor(32 · abs(a − b) / (a + b)),
 
 so −32 ≤ q ≤ 32. The mark's measured position, in 1/64 pixel, is
 m = 64 · i + q.
@@ -441,8 +448,8 @@ M = m · 1024 (16 fraction bits) and W = CAPTURE_WINDOW · 1024:
     e0 = M − phase(c),    e1 = M − phase(c+1)    (32 bits, signed)
 
 1. If c = 64, the peak is ignored.
-2. If |e0| ≤ W, zone c is accepted with error e = e0, and c becomes c + 1.
-3. Otherwise, if c ≤ 62 and |e1| ≤ W, zone c is counted missed, zone c+1 is
+2. If abs(e0) ≤ W, zone c is accepted with error e = e0, and c becomes c + 1.
+3. Otherwise, if c ≤ 62 and abs(e1) ≤ W, zone c is counted missed, zone c+1 is
    accepted with e = e1, and c becomes c + 2.
 4. Otherwise, if e0 < −W, the peak is ignored.
 5. Otherwise, if c = 63 or e1 > W, zones c and c+1 (only c when c = 63) are
@@ -460,7 +467,10 @@ zone z from this line on, including this line.
 
 The supported range is a scale between 0.96875 and 1.03125 pixel per nozzle
 with every nozzle within 8 pixels of n · s for one such scale s. Inside it
-the head meets the line period and never lowers ``pix_ready``.
+the head meets the line period and never lowers ``pix_ready``. With TAPS 2,
+CAPTURE_WINDOW above 224 is outside the supported range, because a mark that
+far from its expected place leaves too few cycles before the zone's first
+nozzle.
 
 Resampling
 ~~~~~~~~~~
@@ -581,9 +591,17 @@ background in any bit. Memories are numbered 4H + {0 density, 1 zone,
 2 deficit 0, 3 deficit 1} for head H, and 16 for the queue. BIST leaves every
 memory holding zeros, so the host reloads the tables afterwards.
 
-BIST starts only when every head is drained, the queue is empty and no host
-request is pending. Otherwise the start is refused and reported. While BIST is
-busy, host memory accesses and RUN = 1 writes get ERROR.
+BIST starts only when every head is drained, the queue (with the merge's
+input and output registers) is empty and no host request is pending.
+Otherwise the start is refused and reported. A start request while BIST is
+busy is ignored. While BIST is busy, or in the cycle in which it starts, the
+host fan-out answers ERROR itself to memory accesses, configuration register
+writes and RUN = 1 writes of every head.
+
+Status: an accepted start clears done, pass, refused and the fail bits and
+sets busy; the end of the March sequence sets done and the result. A refused
+request sets refused. Pass and the fail bits read 0 unless done is 1. A
+``rst_n`` in mid-run stops BIST and clears its status.
 
 TAP
 ---
@@ -612,7 +630,9 @@ loads 0b0001. Test-Logic-Reset selects IDCODE.
    * - 0b1001
      - MBIST_STATUS
      - 21 bits captured in Capture-DR: ``[0]`` busy, ``[1]`` done,
-       ``[2]`` pass, ``[3]`` refused, ``[20:4]`` fail bits
+       ``[2]`` pass, ``[3]`` refused, ``[20:4]`` fail bits; while BIST is
+       busy the captured bits may lag the controller by a few ``tck``
+       cycles, and once done reads 1 they are final
    * - 0b1111 and the rest
      - BYPASS
      - 1 bit, captures 0
