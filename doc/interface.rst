@@ -372,7 +372,8 @@ Word offsets from the head's base. Unlisted offsets below 0x080 and the words
      - 0
      - zones whose mark was counted missed
 
-Unused bits read 0 and ignore writes. Counters wrap and are cleared only by
+Unused bits read 0 and ignore writes. A write to STATUS other than to
+FRAMING, or to a counter, gets ERROR. Counters wrap and are cleared only by
 ``rst_n``. FRESH is set by ``rst_n`` and cleared when the first processed line
 after it begins.
 
@@ -517,15 +518,18 @@ A head's event is 46 bits:
    * - Bits
      - Field
    * - ``[45:26]``
-     - line number: LINE_COUNT at the start of the line
+     - line number: the number of lines the head processed before this
+       one, modulo 2^20
    * - ``[25:15]``
      - nozzle n
    * - ``[14:0]``
      - S' of that line
 
 A head processes nozzles in ascending order, two a cycle. Its event FIFO holds
-32 events and takes two a cycle. When both nozzles of a pair raise events and
-only one entry is free, the lower nozzle's is accepted and the other dropped.
+32 events and takes two a cycle. An event is accepted when an entry is free
+at the start of its cycle; an event leaving in the same cycle frees no entry
+for it. When both nozzles of a pair raise events and only one entry is free,
+the lower nozzle's is accepted and the other dropped.
 A head's events leave in the order they were raised.
 
 Event merge and queue
