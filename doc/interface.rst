@@ -372,8 +372,8 @@ Word offsets from the head's base. Unlisted offsets below 0x080 and the words
      - 0
      - zones whose mark was counted missed
 
-Unused bits read 0 and ignore writes. A write to STATUS other than to
-FRAMING, or to a counter, gets ERROR. Counters wrap and are cleared only by
+Unused bits read 0 and ignore writes. A write to STATUS clears FRAMING where
+its bit 2 is 1 and changes nothing else. A write to a counter gets ERROR. Counters wrap and are cleared only by
 ``rst_n``. FRESH is set by ``rst_n`` and cleared when the first processed line
 after it begins.
 
@@ -573,7 +573,8 @@ Address map (byte addresses):
    * - 0x0004
      - GLOBAL_STATUS, read only: ``[3:0]`` heads drained, ``[4]`` queue empty,
        ``[5]`` BIST busy, ``[6]`` BIST done, ``[7]`` BIST pass, ``[8]`` BIST
-       refused, ``[24:16]`` queue level (0 to 256)
+       refused, ``[24:16]`` queue level, the events held in the queue SRAM (0 to 256;
+       the merge's input and output registers are not counted)
    * - 0x0008
      - BIST_FAIL, read only: ``[16:0]`` one fail bit per memory
    * - 0x8000 + 0x2000·H + 4·w
