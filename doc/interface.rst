@@ -486,7 +486,11 @@ with r(x) = 0 for x < 0 or x > 2047, and
     v(n) = clamp((y + 64) >>> 7, −256, 255).
 
 C is the generated coefficient table in ``sdt_coef_pkg``: signed 9-bit
-coefficients with 128 for 1.0, each phase summing to 128.
+coefficients with 128 for 1.0, each phase summing to 128. With TAPS 2 the
+kernel is linear interpolation, otherwise Lanczos with a = TAPS/2. Each
+coefficient is 128 times the kernel at the tap's distance from the nozzle,
+rounded half away from zero, and the largest coefficient of a phase (the
+lowest k on a tie) takes up the difference to 128.
 
 Deficit and hysteresis
 ~~~~~~~~~~~~~~~~~~~~~~
