@@ -1,0 +1,144 @@
+# LAYOUT
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_TOOL := /usr/local/bin/laypnr
+LAYOUT_VIEWER := $(shell command -v openroad)
+LAYOUT_CORES := 8
+LAYOUT_LEVELS := sdt_head shimla_sdt
+LAYOUT_VARIANT ?= base
+
+layout_work = build/$(1)/flow
+layout_results = build/$(1)/flow/results/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)
+layout_stamps = build/$(1)/flow/stamps/$(LAYOUT_VARIANT)
+layout_outputs = build/$(1)$(if $(filter base,$(LAYOUT_VARIANT)),,/$(LAYOUT_VARIANT))
+
+LAYOUT_NETLIST_sdt_head ?= build/sdt_head/synth/sdt_head.v
+LAYOUT_SDC_sdt_head ?= flow/constraints/sdt_head/flow.sdc
+LAYOUT_NETLIST_shimla_sdt ?= build/shimla_sdt/synth/shimla_sdt.v
+LAYOUT_SDC_shimla_sdt ?= flow/constraints/shimla_sdt/flow.sdc
+
+# PARTITION VIEWS AT THE TOP
+LAYOUT_VIEWS = $(call layout_outputs,sdt_head)/views
+LAYOUT_INPUTS_shimla_sdt = $(addprefix $(LAYOUT_VIEWS)/sdt_head,.lef _slow.lib _fast.lib)
+LAYOUT_FLOW_VARIABLES_shimla_sdt = PARTITION_VIEWS=$(CURDIR)/$(LAYOUT_VIEWS)
+
+# STAGE INPUTS
+LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl
+LAYOUT_LATER_SCRIPTS := abstract.tcl picture.tcl post_cts.tcl timing.tcl
+layout_constraints = $(filter-out $(foreach other,$(filter-out $(1),$(LAYOUT_LEVELS)),flow/constraints/$(other)/%),\
+  $(shell find flow/constraints -type f 2>/dev/null | sort))
+layout_scripts = $(wildcard flow/$(1)/*.tcl flow/sdt_head/*.tcl flow/$(1)/*.toml)
+layout_floorplan_inputs = $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) $(call layout_constraints,$(1)) \
+  $(LAYOUT_INPUTS_$(1)) flow/$(1)/config.mk tools/flow.mk \
+  $(filter-out $(foreach script,$(LAYOUT_PLACE_SCRIPTS) $(LAYOUT_LATER_SCRIPTS),%/$(script)),$(call layout_scripts,$(1)))
+layout_place_inputs = flow/$(1)/config.mk tools/flow.mk \
+  $(filter $(foreach script,$(LAYOUT_PLACE_SCRIPTS),%/$(script)),$(call layout_scripts,$(1)))
+
+# Every variable reaches the flow on its command line, so that its own
+# sub-makes see the same values.
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(call layout_work,$(1)) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST_$(1)) \
+  SDC_FILE=$(CURDIR)/$(LAYOUT_SDC_$(1)) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) \
+  NUM_CORES=$(LAYOUT_CORES) \
+  FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  $(LAYOUT_FLOW_VARIABLES_$(1))
+
+layout_run = $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+
+# A stage's hash file changes only when the content of its inputs does, and
+# the stage then runs its steps unconditionally: the flow's own rules go by
+# time stamps and would redo every stage from its Yosys step on.
+define layout_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(filter-out layout-force,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: layout-force
+
+define layout_level
+$(call layout_stamps,$(1))/floorplan.sha: $(call layout_floorplan_inputs,$(1)) layout-force
+	$$(layout_stamp)
+
+$(call layout_stamps,$(1))/place.sha: $(call layout_place_inputs,$(1)) layout-force
+	$$(layout_stamp)
+
+# FLOORPLAN
+# The netlist and constraints stand in for the Yosys step's results.
+$(call layout_results,$(1))/2_floorplan.odb: $(call layout_stamps,$(1))/floorplan.sha
+	mkdir -p $(call layout_results,$(1))
+	cp $(LAYOUT_NETLIST_$(1)) $(call layout_results,$(1))/1_2_yosys.v
+	cp $(LAYOUT_SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
+	$(call layout_flow,$(1)) do-1_synth do-floorplan
+
+# PLACEMENT
+$(call layout_results,$(1))/3_place.odb: $(call layout_results,$(1))/2_floorplan.odb $(call layout_stamps,$(1))/place.sha
+	$(call layout_flow,$(1)) do-place
+
+# DEF AND NETLIST
+# The open tools can't read this database, so they get the DEF.
+$(call layout_outputs,$(1))/placed.def: $(call layout_results,$(1))/3_place.odb
+	mkdir -p $$(@D)
+	ODB_FILE=$$< DEF_FILE=$$@ $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+$(call layout_outputs,$(1))/placed.v: $(call layout_results,$(1))/3_place.odb
+	mkdir -p $$(@D)
+	ODB_FILE=$$< VERILOG_FILE=$$@ $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl
+
+# PLACEMENT REPORTS
+$(call layout_outputs,$(1))/placed_timing.rpt: $(call layout_results,$(1))/3_place.odb flow/sdt_head/timing.tcl
+	mkdir -p $$(@D)
+	$(call layout_run,$(1),flow/sdt_head/timing.tcl,placed_timing) TIMING_REPORT=$(CURDIR)/$$@
+
+$(call layout_outputs,$(1))/placed_congestion.rpt: $(call layout_results,$(1))/3_place.odb tools/congestion.tcl
+	mkdir -p $$(@D)
+	$(call layout_run,$(1),tools/congestion.tcl,placed_congestion) CONGESTION_REPORT=$(CURDIR)/$$@
+
+$(call layout_outputs,$(1))/placed.png: $(call layout_outputs,$(1))/placed.def flow/sdt_head/picture.tcl
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen $(call layout_run,$(1),flow/sdt_head/picture.tcl,placed_picture) \
+	  OPENROAD_EXE=$(LAYOUT_VIEWER) PICTURE_DEF=$(CURDIR)/$$< PICTURE_PNG=$(CURDIR)/$$@ PICTURE_RESOLUTION=1.2
+
+# FLOORPLAN CHECK
+check-floorplan-$(1): $(call layout_outputs,$(1))/placed.def
+	$(call layout_run,$(1),flow/check_floorplan.tcl,check_floorplan) OPENROAD_EXE=$(LAYOUT_VIEWER) \
+	  CHECK_LEVEL=$(1) CHECK_DEF=$(CURDIR)/$$<
+
+# VIEWS
+# One corner a session, from the placed database.
+$(call layout_outputs,$(1))/views/$(1)_slow.lib $(call layout_outputs,$(1))/views/$(1).lef &: \
+    $(call layout_results,$(1))/3_place.odb flow/sdt_head/abstract.tcl
+	$(call layout_run,$(1),flow/sdt_head/abstract.tcl,views_slow) \
+	  VIEW_CORNER=slow VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(call layout_outputs,$(1))/views
+
+$(call layout_outputs,$(1))/views/$(1)_fast.lib: $(call layout_results,$(1))/3_place.odb flow/sdt_head/abstract.tcl
+	$(call layout_run,$(1),flow/sdt_head/abstract.tcl,views_fast) \
+	  VIEW_CORNER=fast VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(call layout_outputs,$(1))/views
+
+.PHONY: floorplan-$(1) place-$(1) def-$(1) reports-$(1) views-$(1) check-floorplan-$(1)
+floorplan-$(1): $(call layout_results,$(1))/2_floorplan.odb
+place-$(1): $(call layout_results,$(1))/3_place.odb
+def-$(1): $(call layout_outputs,$(1))/placed.def $(call layout_outputs,$(1))/placed.v
+reports-$(1): $(addprefix $(call layout_outputs,$(1))/,placed_timing.rpt placed_congestion.rpt placed.png)
+views-$(1): $(addprefix $(call layout_outputs,$(1))/views/$(1),.lef _slow.lib _fast.lib)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# BAD FLOORPLAN
+# The check must fail on a floorplan with the zone SRAM's pins facing the
+# core edge and a pixel pin on the east edge, and name both faults.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p build/sdt_head/check_bad
+	if $(call layout_run,sdt_head,flow/check_floorplan.tcl,check_floorplan_bad) OPENROAD_EXE=$(LAYOUT_VIEWER) \
+	    CHECK_LEVEL=sdt_head CHECK_DEF=$(CURDIR)/tests/cases/floorplan_bad_sdt_head.def \
+	    > build/sdt_head/check_bad/check.log 2>&1; then \
+	  echo "the floorplan check passed a bad floorplan"; false; fi
+	grep -F "FAIL  u_zone.g_64x64.u_macro turned R0, allowed MX" build/sdt_head/check_bad/check.log
+	grep -F "FAIL  u_zone.g_64x64.u_macro pins face south, target north" build/sdt_head/check_bad/check.log
+	grep -F "FAIL  pins off their interface's edge: pix_valid (east, target west)" build/sdt_head/check_bad/check.log
