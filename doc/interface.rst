@@ -156,7 +156,7 @@ Top-level ports
      - in, out
      - ``SCAN_CHAINS``
      - clk, hclk
-     - scan chains: bits 16H to 16H+15 belong to head H, then three chains
+     - scan chains: bits 18H to 18H+17 belong to head H, then three chains
        on ``clk`` and one on ``hclk`` for the top's own flops
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in

@@ -1,0 +1,135 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVELS := sdt_head shimla_sdt
+
+include $(wildcard tools/*.mk)
+
+design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
+constraint_files = flow/constraints/common/margins.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
+
+.PHONY: all ci signoff sim first-synthesis FORCE
+all: $(foreach level,$(LEVELS),synth-$(level))
+FORCE:
+
+# SYNTHESIS
+# Each stage has a stamp of its inputs' contents, which changes only when they do.
+define synthesis
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/synth/inputs.sha256: FORCE
+	@scripts/stamp $$@ $(call design_files,$(1)) $(call constraint_files,$(1)) $(SYNTH_INPUTS) \
+		$(if $(filter shimla_sdt,$(1)),$(wildcard build/sdt_head/views/sdt_head_slow.lib)) -- $(SYNTH_VERSION)
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	@echo "synthesis of $(1)"
+	@mkdir -p build/$(1)/synth
+	@$(call synthesize,$(1),build/$(1)/synth,flow/constraints/$(1)/flow.sdc,$(call design_files,$(1)))
+	@python3 scripts/cell_count.py $$@ | tee build/$(1)/synth/count.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# FIRST SYNTHESIS
+# sdt_head for every accepted tap count, each from a copy of the package.
+FIRST_TAPS := 2 3 4 5 6
+first_files = $(patsubst rtl/sdt_pkg.sv,build/first_synthesis/taps$(1)/sdt_pkg.sv,$(call design_files,sdt_head))
+
+define first_synthesis
+build/first_synthesis/taps$(1)/inputs.sha256: FORCE
+	@scripts/stamp $$@ $(call design_files,sdt_head) $(call constraint_files,sdt_head) $(SYNTH_INPUTS) -- $(SYNTH_VERSION)
+
+build/first_synthesis/taps$(1)/sdt_head.v: build/first_synthesis/taps$(1)/inputs.sha256
+	@echo "synthesis of sdt_head with TAPS = $(1)"
+	@sed -E 's/(localparam int TAPS = )[0-9]+;/\1$(1);/' rtl/sdt_pkg.sv > build/first_synthesis/taps$(1)/sdt_pkg.sv
+	@grep -q "TAPS = $(1);" build/first_synthesis/taps$(1)/sdt_pkg.sv
+	@$(call synthesize,sdt_head,build/first_synthesis/taps$(1),flow/constraints/sdt_head/flow.sdc,$(call first_files,$(1)))
+endef
+$(foreach taps,$(FIRST_TAPS),$(eval $(call first_synthesis,$(taps))))
+
+first-synthesis: $(foreach taps,$(FIRST_TAPS),build/first_synthesis/taps$(taps)/sdt_head.v)
+	@echo "RTL content $$(cat $(call design_files,sdt_head) | sha256sum | cut -c1-12)"
+	@python3 scripts/first_synthesis.py $(foreach taps,$(FIRST_TAPS),$(taps)=build/first_synthesis/taps$(taps)/sdt_head.v)
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL; eq-sdt_head-placed does the same for the placed one, with scan.
+.PHONY: eq-sdt_head eq-sdt_head-placed eq-shimla_sdt
+eq-sdt_head: build/sdt_head/eq/synth/PASS
+eq-sdt_head-placed: build/sdt_head/eq/placed/PASS
+eq-shimla_sdt: build/shimla_sdt/eq/synth/PASS
+
+define equivalence
+build/$(1)/eq/$(2)/inputs.sha256: FORCE
+	@scripts/stamp $$@ $(3) $(call design_files,$(1)) $(EQUIV_INPUTS) -- $(EQUIV_VERSION) $(4)
+
+build/$(1)/eq/$(2)/PASS: build/$(1)/eq/$(2)/inputs.sha256 $(3)
+	@echo "equivalence of the $(2) netlist of $(1) with the RTL"
+	@rm -f $$@
+	@$(call prove_equal,$(1),$(3),$(5),build/$(1)/eq/$(2),$(4),$(call design_files,$(1)))
+	@touch $$@
+endef
+$(eval $(call equivalence,sdt_head,synth,build/sdt_head/synth/sdt_head.v,no,build/sdt_head/synth/stages))
+$(eval $(call equivalence,sdt_head,placed,build/sdt_head/placed.v,yes,-))
+$(eval $(call equivalence,shimla_sdt,synth,build/shimla_sdt/synth/shimla_sdt.v,no,build/shimla_sdt/synth/stages))
+
+# The proof has to fail, with exit 1, on a copy of the netlist with one gate changed.
+.PHONY: eq-sdt_head-bad
+eq-sdt_head-bad: build/sdt_head/synth/sdt_head.v
+	@mkdir -p build/sdt_head/eq/bad
+	@awk '!done && /^ *sg13g2_nand2_1 /{sub("sg13g2_nand2_1", "sg13g2_nor2_1"); done = 1} {print}' $< > build/sdt_head/eq/bad/sdt_head.v
+	@! cmp -s $< build/sdt_head/eq/bad/sdt_head.v
+	@status=0; $(call prove_equal,sdt_head,build/sdt_head/eq/bad/sdt_head.v,build/sdt_head/synth/stages,build/sdt_head/eq/bad/work,no,$(call design_files,sdt_head)) || status=$$?; \
+		test $$status -eq 1
+
+# SIGN-OFF
+# check-LEVEL runs what CI asks of the sources; early-LEVEL holds the constraints to the
+# placed partition and to the top's synthesized netlist.
+.PHONY: $(foreach level,$(LEVELS),check-$(level) early-$(level) validate-$(level))
+CHECK_GROUPS ?= lock,design,bench
+EARLY_INPUT_sdt_head = build/sdt_head/placed.def
+EARLY_INPUT_shimla_sdt = build/shimla_sdt/synth/shimla_sdt.v
+comma := ,
+
+define signoff_level
+validate-$(1):
+	signoff validate signoff/$(1).toml
+
+check-$(1):
+	signoff run signoff/$(1).toml --only $(CHECK_GROUPS) --out build/signoff/$(1).only-$(subst $(comma),-,$(CHECK_GROUPS))
+
+early-$(1): $(EARLY_INPUT_$(1))
+	signoff run signoff/$(1).toml --early $(EARLY_INPUT_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+# SIMULATION
+# The bench's verdict is its last line, as the sign-off reads it.
+SIM_ARGS ?= +test=workload
+sim: build/sim/files.f
+	$(call simulate,build/sim/files.f,shimla_sdt_tb,$(SIM_ARGS)) | tee build/sim/run.log
+	@tail -n 1 build/sim/run.log | grep -q "^BENCH PASS"
+
+build/sim/files.f: FORCE
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/shimla_sdt.json > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# CONTINUOUS INTEGRATION
+# Two lanes side by side: the top's sources, whose mutants take longest, and the partition's
+# sources, then its layout through placement, the placed netlist proved against the RTL, the
+# floorplan held to its targets and the constraints of both levels.
+CHECK_GROUPS_CI = lock,design,bench,mutants
+CI_LANES = check-shimla_sdt \
+	check-sdt_head+def-sdt_head+check-floorplan-sdt_head+eq-sdt_head-placed+early-sdt_head+early-shimla_sdt
+
+ci:
+	@CHECK_GROUPS=$(CHECK_GROUPS_CI) scripts/run_steps $(CI_LANES)
+
+# FULL SIGN-OFF
+# The layout reaches placement so far. Routing, the GDS and the partition's views join
+# here as the flow reaches them; until then the whole run leaves those checks open.
+signoff: def-sdt_head synth-shimla_sdt
+	signoff run signoff/sdt_head.toml
+	signoff run signoff/shimla_sdt.toml

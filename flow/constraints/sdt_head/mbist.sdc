@@ -1,0 +1,10 @@
+# CLOCKS
+create_clock -name clk -period 8.695 [get_ports clk]
+
+# MODE
+# Memory BIST runs with the test controls low, started from the TAP.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source flow/constraints/common/margins.sdc
+source flow/constraints/sdt_head/ports.sdc

@@ -1,0 +1,59 @@
+export DESIGN_NAME = sdt_head
+export DESIGN_NICKNAME = sdt_head
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR = $(PROJECT_ROOT)/flow/sdt_head
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/sdt_head/synth/sdt_head.v
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/sdt_head/flow.sdc
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# Placed at 1,800 by 1,202 um, the first netlist of the full RTL (TAPS 4)
+# took 1,106,000 um2 of cells and macros, so 52% asks for 2,127,000 um2 of
+# core: 3,730 sites by 315 rows (1,790.4 by 1,190.7 um) give 51.9%, with one
+# row and ten sites of margin to the die edge.
+export DIE_AREA = 0 0 1800 1198.26
+export CORE_AREA = 4.8 3.78 1795.2 1194.48
+export MAKE_TRACKS = $(LEVEL_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# PLACE
+# The chains are stitched after this placement by our own script, so the
+# placer may stay timing-driven.
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The tree step's own repair ignores the port budgets, which follow the tree:
+# the hook sets the tree as built, reads the constraints again and repairs.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTE
+# Decap cells break Metal1 spacing when placed this late, so fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

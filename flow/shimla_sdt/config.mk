@@ -1,0 +1,58 @@
+export DESIGN_NAME = shimla_sdt
+export DESIGN_NICKNAME = shimla_sdt
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR = $(PROJECT_ROOT)/flow/shimla_sdt
+PARTITION_DIR = $(PROJECT_ROOT)/flow/sdt_head
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/sdt_head/views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+QUEUE = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/shimla_sdt/synth/shimla_sdt.v
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/shimla_sdt/flow.sdc
+
+# LIBRARIES
+# The partition enters as the abstract and timing views of its placed layout.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(QUEUE).lef $(PARTITION_VIEWS)/sdt_head.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(QUEUE).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(QUEUE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/sdt_head_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(QUEUE)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/sdt_head_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# Four partitions of 317 rows stand in one column with 5 rows between them,
+# 1,283 rows in all. Margins of 18 rows north and south carry the supply
+# buses; 21 sites on the west leave the pixel pins a short way in. The east
+# column of 646 sites holds the queue and the top's own logic.
+export DIE_AREA = 0 0 2130.24 4985.82
+export CORE_AREA = 10.08 68.04 2120.16 4917.78
+export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/grid.tcl
+
+# PLACE
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTE
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
