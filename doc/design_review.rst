@@ -1,0 +1,214 @@
+Shimla-SDT design review
+========================
+
+The plan was reviewed before design work by working concrete cases through
+it. R1 to R15 are the findings of that review. R16 to R20 were found later, in
+a further reading of the plan. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
+at the ports, in the interface specification (Shimla-SDT interface). No
+requirement was eased.
+
+The last column names the bench run or the check that covers each case. The
+ten bench runs pass in the simulator on the RTL of the commit that the README
+names. Checks that need a routed layout (flat timing, IR, the scan shift
+simulation, the netlist BIST and TAP simulation) have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A 64-nozzle band crosses its threshold in one line, 64 events in 32
+       cycles. A small FIFO drops some, yet their hysteresis bits are written
+       as set, so those nozzles stay silent for the whole streak.
+     - A hysteresis bit is written as set only when the FIFO accepted the
+       event, so a dropped event fires again in the next line. The FIFO takes
+       two events a cycle.
+     - bench run streak with ``evt_ready`` throttled, checking that
+       every nozzle of the band is reported within the plan's bound and that
+       the drop count equals the model's
+   * - R2
+     - serious
+     - At a scale near 0.97 the nozzles cover about 994 beats but the
+       resampler needs 1,024 cycles, so it lags about 30 beats by the line's
+       end and an 18-beat window has already lost those residuals.
+     - A fixed 18-beat delay followed by a tap window sized from the stated
+       scale and wander range (see R17 for the size).
+     - bench run range, checking the outputs against the
+       model and a line time of at most 1,088 cycles
+   * - R3
+     - serious
+     - A mark in mid-zone is resampled before its update lands, because the
+       accumulator reloads phase only at the zone's start, and a new scale then
+       applies to half a zone.
+     - The mark of zone z is printed by nozzle 32z. The update must reach the
+       zone registers by the end of cycle 16 (15 with TAPS 2), and the reload
+       takes the tracker's result on the same edge.
+     - bench run marks, with the assertion for every mark and every nozzle
+       of the zone checked against the model, for both signs of the sub-pixel
+       offset and both pixel parities
+   * - R4
+     - serious
+     - ``rst_n`` low alone leaves an AHB read waiting for an acknowledge that
+       never comes. ``hresetn`` pulsed during a write clears the held address
+       and data while the request is still in the synchronizer, so 0 is
+       written to address 0.
+     - ERROR while the core is in reset. Held address and data are not reset.
+       A new request starts only when request and acknowledge are both low.
+     - bench runs reset_core and reset_fabric, each reset alone in mid-traffic
+       with an access in the first cycle after it ends
+   * - R5
+     - serious
+     - BIST started from the TAP in mid-line raises ``*_BIST_EN`` while
+       ``*_MEN`` is active, which the macro's datasheet forbids, and the head
+       then reads March data as its tables.
+     - BIST starts only when every head is drained and the queue is empty,
+       else it reports refused. The wrappers keep ``*_MEN`` low a cycle on
+       each side of a ``*_BIST_EN`` change. Host memory access during BIST
+       gets ERROR, and the host reloads the tables afterwards.
+     - bench run bist, with a mid-line request refused and traffic
+       unharmed, and a request after a stop run to the end with each memory
+       reported; the BIST and TAP simulation on the final netlist
+   * - R6
+     - serious
+     - In scan shift a scanned reset synchronizer drives 0 and clears its
+       whole level, and the BIST enables, held in scanned flops, toggle.
+     - With ``test_mode`` at 1 each reset synchronizer passes its port
+       straight through. The wrappers force ``*_BIST_EN`` to 0, and ``*_MEN``
+       to 0 while ``scan_en`` is 1. The TAP is held in reset and not scanned.
+     - scan shift simulation through every chain on the netlist, and the
+       four-state simulation showing no control output unknown after reset
+   * - R7
+     - serious
+     - The host stops a head in mid-line and writes a deficit word about 10
+       cycles later, while the window, resampler and write-back still run.
+       The two-port macro has no conflict handling, and the zone SRAM has no
+       free slot.
+     - Heads start and stop at line boundaries and report drained after the
+       last write-back. A memory access before that gets ERROR.
+     - bench run stop, which stops a head in mid-line and accesses a
+       memory at once (ERROR, no change) and after drained (done), with tables
+       and counters checked against the model
+   * - R8
+     - serious
+     - TopMetal2 cannot carry both rails north to south. A VDD strap reaches
+       the next only by crossing VSS, and the grid generator draws TopMetal2
+       only east to west. Most straps are then unfed, or the current runs
+       through the partitions' Metal5 where neither level's IR run sees it.
+     - Each rail's taps are joined by a margin bus (VDD on TopMetal2, VSS on
+       TopMetal1) outside the partitions. TopMetal2 straps are drawn by script
+       directly above the partitions' TopMetal1 straps of the same net. Taps
+       are three a rail on each of the north and south edges.
+     - sign-off grid and IR at both levels, with exactly the tap points as
+       the top's sources; our CI layout check of tap count and positions
+   * - R9
+     - minor
+     - The single-port queue does one access a cycle, so with a backlog it
+       passes half an event a cycle.
+     - The bound is stated as one a cycle when empty and half with a backlog.
+       The
+       seventeen macros are fixed, so there is no second queue macro, and R1
+       makes an overflow recoverable.
+     - bench run streak, checking that order is kept and that no event
+       is lost beyond the counted drops
+   * - R10
+     - minor
+     - The 596 x 119 um queue fits the top's column only turned a quarter,
+       and the orientation check has to know which way.
+     - Turned a quarter against the partitions' side, pins facing east. With
+       the macro's pins on its south edge that is R90.
+     - our CI floorplan check of the queue's orientation
+   * - R11
+     - minor
+     - A TAP with only IDCODE, BYPASS and private instructions is not IEEE
+       1149.1 compliant, because SAMPLE/PRELOAD and EXTEST are mandatory.
+     - The mandatory instructions are decoded, and the chip's boundary
+       register is reached through the ``bsr_`` ports.
+     - bench run tap with IDCODE, BYPASS, SAMPLE/PRELOAD and EXTEST; the
+       TAP simulation on the final netlist
+   * - R12
+     - minor
+     - The pixel path has about 2.2 ns inside the block, not 2.8, once the
+       scan flop's setup (about 0.35 ns) and OCV come off the 2.79 ns.
+     - The partition's budgets are derived with setup, OCV and both levels'
+       port buffers: 6.0 ns on the pixel ports, 4.5 ns on the ports that face
+       the top's flops.
+     - sign-off timing of the port budgets at both levels, and our flat timing
+       script across the hierarchy
+   * - R13
+     - minor
+     - The tracker's zone SRAM write in cycle 14 falls on a resampler slot in
+       half the cases.
+     - The write waits in a register for the next even cycle. The resampler
+       already holds the value.
+     - bench run marks, with cycle 0 on both slot parities
+   * - R14
+     - minor
+     - Slow-corner SRAM read access is 5.2 to 6.6 ns, which leaves about
+       1.5 ns after a read.
+     - Every SRAM output is registered beside its macro with no logic in
+       front of the register.
+     - sign-off timing of every SRAM read path at the slow corner after
+       placement and routing
+   * - R15
+     - rejected
+     - The ``cells`` settings (32,000 and 26,000) read as too loose, and
+       raising ``TAPS`` towards the estimate as logic added for size.
+     - No change. ``cells`` is a ceiling at twice the estimate because
+       synthesis settings move the count by half. ``TAPS`` stays within the
+       accepted 2 to 6 and every tap sharpens the filter. Buffers and ties
+       are not counted.
+     - the first synthesis run record, with the cell count and the ``TAPS``
+       choice
+   * - R16
+     - serious
+     - After a reset of ``hclk`` alone, the first AHB-Lite access can be
+       completed by the acknowledge of the transfer that was in flight.
+     - The core side raises a busy level when it takes a request and clears
+       it after it has seen the request low and lowered its acknowledge. The
+       port starts a request only when its synchronized busy and acknowledge
+       are both low.
+     - bench run reset_fabric, with ``hresetn`` in mid-transfer and an access in
+       the first cycle after its release
+   * - R17
+     - serious
+     - Stalled beats cannot use the line gap, because the receiver keeps its
+       64 idle cycles after the last accepted beat. A nozzle pitch below one
+       pixel that fills the window therefore stretches the line beyond 1,088
+       cycles.
+     - The residual window is sized for the whole lag, so ``pix_ready``
+       stays at 1 over the supported range: 18 beats of fixed delay and a
+       43-beat tap window, which covers the worst case at any ``TAPS`` from
+       2 to 6.
+     - bench run range, checking that ``pix_ready`` never falls and a
+       line takes at most 1,088 cycles
+   * - R18
+     - serious
+     - When ``pix_valid`` pauses after a mark, the resampler's zone read can
+       be in flight as the tracker's update lands, and it then loads the old
+       phase.
+     - The update's zone is compared with the read in flight, and on a match
+       the update replaces the returning SRAM data.
+     - bench run marks, with ``pix_valid`` pauses after marks
+   * - R19
+     - serious
+     - A core reset loses the queued events, but their nozzles' hysteresis
+       bits stay set in the SRAM, so those nozzles never report again.
+     - Each head reads every hysteresis bit as clear in its first processed
+       line after ``rst_n`` (STATUS.FRESH).
+     - bench run reset_core, with ``rst_n`` while events are queued and
+       those nozzles reported again
+   * - R20
+     - serious
+     - The host can start a head while BIST runs on its memories.
+     - Setting RUN while BIST is busy gets ERROR, BIST wins when both come in
+       one cycle, and a pending host request to set RUN counts as not
+       drained, so BIST is refused meanwhile.
+     - bench run bist, with RUN written during BIST; RUN written in BIST's
+       start cycle and BIST requested while a RUN request is pending are not
+       yet tested from the ports
