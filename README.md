@@ -40,6 +40,7 @@ open item with its figure.
 | Scan chains of `sdt_head` | at most 400 flops | 18 chains of 360 or 361 | `make check-floorplan-sdt_head` |
 | Equivalence, synthesized and placed `sdt_head` against RTL | proved | proved | `make eq-sdt_head eq-sdt_head-placed` |
 | Mutants caught, `sdt_head` | 26 of 30, 14 of 20 in control | 22 of 30, control passed | CI |
+| Mutants caught, `shimla_sdt` | 26 of 30, 14 of 20 in control | 22 of 30, 10 of 20 | CI |
 | Clocks, routing, DRC, LVS, IR, power | see the limits | not run yet | |
 
 Figures are from the commit that carries this table. The top's placed misses
