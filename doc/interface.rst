@@ -547,6 +547,53 @@ backlog has formed, the queue passes half an event a cycle. When the queue is
 full, the merge takes nothing and the heads' FIFOs fill. No event is lost
 after a head's FIFO accepted it, except by ``rst_n``.
 
+Shared resources
+----------------
+
+Where two requests can meet on one memory or register, the outcome is fixed
+as below. None of these is visible at the ports except through the rules of
+Head control, and the outputs never depend on which request came first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - head memories, configuration registers
+     - host access and the pipeline
+     - the host access is performed only while the head is drained, else
+       ERROR with no change
+   * - head memories
+     - host access and BIST
+     - ERROR while BIST is busy or starting; BIST never sees host data
+   * - CTRL.RUN
+     - host RUN = 1 and a BIST start in the same cycle
+     - BIST starts, the write gets ERROR and RUN stays 0
+   * - zone SRAM
+     - the tracker's write-back and the resampler's zone fetch
+     - time-sliced: the tracker owns even cycles and the resampler odd ones;
+       a write-back waits in its register for an even cycle, and a fetch of
+       the same zone in flight takes the tracker's new state instead of the
+       SRAM's old one
+   * - deficit SRAMs
+     - read of pair k on port B and write-back of pair k on port A
+     - pair k sits in SRAM k mod 2, so each SRAM sees one read and one write
+       every second cycle, and a word is written back before the pipeline
+       reads it again in the next line
+   * - event FIFO
+     - two events in one cycle, and a pop
+     - see Events: an event needs an entry free at the start of its cycle,
+       and the lower nozzle wins the last entry
+   * - event queue
+     - a push from the merge and a pop to the output register
+     - one access a cycle: with the queue empty an event bypasses it, and
+       with a backlog pushes and pops alternate
+   * - hysteresis bit
+     - an event raised and the FIFO full
+     - the bit is written as clear and DROP_COUNT counts the event, which is
+       raised again in the next line with S' at or above DEFICIT_ON
+
 AHB-Lite port
 -------------
 
