@@ -875,6 +875,28 @@ The sign-off IR runs use the partitions' TopMetal1 pins as sources at the
 partition level, and exactly the twelve tap points at the top. A script of our
 own in CI holds the tap count and positions.
 
+Known limits
+------------
+
+These were found by unit simulation and by reading the RTL. None changes a
+result, and none is covered by a failing test yet.
+
+* The tracker refills its cache of zone states one zone per even slot. If two
+  or more marks in a row are missing and a burst of peaks follows, marks queue
+  up in the tracker, ``track_hold`` stops the residual beats and
+  ``pix_ready`` falls for a few cycles. Results stay exact, but the line can
+  stretch. Such a burst lies outside the workload we size for.
+* The deadline argument of the zone loop assumes a steady pixel stream. With
+  ``pix_valid`` pauses a mark can lie up to the capture window plus 1.5
+  pixels past a nozzle's last tap, so the resampler waits for the tracker's
+  progress before it starts a zone. The RTL assertions check the deadline on
+  every mark in every bench run.
+* While the next zone's state is fetched, the resampler releases window beats
+  behind the current pair during the zone's first seven pairs. This is safe
+  only inside the supported range.
+* The window is a shift register, so about 1,100 flops move on each release.
+  A circular buffer with clock-gated entries would draw less power.
+
 RTL freeze
 ----------
 
