@@ -56,7 +56,9 @@
       "+test=stop",
       "+test=bist",
       "+test=tap",
-      "+test=regs"
+      "+test=regs",
+      "+test=merge",
+      "+test=bist_race"
     ]
   },
   "spec": "doc/interface.rst",
