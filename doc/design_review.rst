@@ -8,7 +8,7 @@ at the ports, in the interface specification (Shimla-SDT interface). No
 requirement was eased.
 
 The last column names the bench run or the check that covers each case. The
-ten bench runs pass in the simulator on the RTL of the commit that the README
+twelve bench runs pass in the simulator on the RTL of the commit that the README
 names. Checks that need a routed layout (flat timing, IR, the scan shift
 simulation, the netlist BIST and TAP simulation) have not run yet.
 
@@ -209,6 +209,8 @@ simulation, the netlist BIST and TAP simulation) have not run yet.
      - Setting RUN while BIST is busy gets ERROR, BIST wins when both come in
        one cycle, and a pending host request to set RUN counts as not
        drained, so BIST is refused meanwhile.
-     - bench run bist, with RUN written during BIST; RUN written in BIST's
-       start cycle and BIST requested while a RUN request is pending are not
-       yet tested from the ports
+     - bench run bist, with RUN written during BIST; bench run bist_race,
+       which moves a RUN write in 10 ns steps across the BIST start in seven
+       series, so that it meets the start cycle and the cycles before it
+       where its request is still pending, and checks both outcomes. The
+       bench does not record which of these cycles each trial met.
