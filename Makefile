@@ -121,8 +121,9 @@ build/sim/files.f: FORCE
 # sources, then its layout through placement, the placed netlist proved against the RTL and
 # shifted through every chain, the floorplan held to its targets and the constraints of both
 # levels; and the four-state and BIST simulations of the RTL. Each own check also runs once
-# on its bad input, where it must fail.
-CHECK_GROUPS_CI = lock,design,bench,mutants
+# on its bad input, where it must fail. Line and branch coverage joins both levels' sources
+# from RTL freeze on.
+CHECK_GROUPS_CI = lock,design,bench,mutants,coverage
 CI_LANES = check-shimla_sdt \
 	check-sdt_head+def-sdt_head+check-floorplan-sdt_head+check-floorplan-bad+eq-sdt_head-placed+check-scan-sdt_head+check-scan-bad+check-xprop-sdt_head-synth+check-xprop-sdt_head-placed+early-sdt_head+early-shimla_sdt \
 	check-xprop-sdt_head-rtl+check-xprop-shimla_sdt-rtl+check-xprop-bad+check-bist-rtl
