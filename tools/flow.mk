@@ -2,7 +2,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_TOOL := /usr/local/bin/laypnr
 LAYOUT_VIEWER := $(shell command -v openroad)
-LAYOUT_CORES := 8
+LAYOUT_CORES := 6
 LAYOUT_LEVELS := sdt_head shimla_sdt
 LAYOUT_VARIANT ?= base
 
@@ -23,7 +23,7 @@ LAYOUT_FLOW_VARIABLES_shimla_sdt = PARTITION_VIEWS=$(CURDIR)/$(LAYOUT_VIEWS)
 
 # STAGE INPUTS
 # Scripts that no stage list names are floorplan inputs.
-LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl
+LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl
 LAYOUT_CTS_SCRIPTS := spare_cells.tcl post_cts.tcl
 LAYOUT_ROUTE_SCRIPTS := decap.tcl
 LAYOUT_FINAL_SCRIPTS := fill.py
@@ -129,7 +129,7 @@ $(call layout_outputs,$(1))/final/$(1).gds: $(call layout_results,$(1))/6_final.
 	$(call layout_flow,$(1)) do-gds
 	klayout -b -r $(CURDIR)/flow/sdt_head/fill.py \
 	  -rd input=$(CURDIR)/$(call layout_results,$(1))/6_final.gds -rd output=$(CURDIR)/$$@ \
-	  -rd top=$(1) -rd def=$(CURDIR)/$$< > $(call layout_work,$(1))/logs/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)/6_fill_gds.log 2>&1 \
+	  -rd top=$(1) -rd def_file=$(CURDIR)/$$< > $(call layout_work,$(1))/logs/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)/6_fill_gds.log 2>&1 \
 	  || { tail -20 $(call layout_work,$(1))/logs/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)/6_fill_gds.log; false; }
 	cp $(call layout_results,$(1))/6_final.def $$(@D)/$(1).def
 	cp $(call layout_results,$(1))/6_final.v $$(@D)/$(1).v
@@ -215,3 +215,10 @@ doc/images/sdt_head_placed.png: $(call layout_outputs,sdt_head)/placed.def flow/
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(call layout_run,sdt_head,flow/sdt_head/picture.tcl,readme_picture) \
 	  OPENROAD_EXE=$(LAYOUT_VIEWER) PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=2.6
+
+# ROUTED PICTURE
+doc/images/sdt_head_routed.png: $(call layout_outputs,sdt_head)/final/sdt_head.gds flow/sdt_head/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(call layout_run,sdt_head,flow/sdt_head/picture.tcl,routed_picture) \
+	  OPENROAD_EXE=$(LAYOUT_VIEWER) PICTURE_DEF=$(CURDIR)/$(call layout_outputs,sdt_head)/final/sdt_head.def \
+	  PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=4.2
