@@ -3,7 +3,8 @@ design = "designs/sdt_head.json"
 
 [files]
 synth = "build/sdt_head/synth/sdt_head.v"
-def = "build/sdt_head/placed.def"
+def = "build/sdt_head/final/sdt_head.def"
+gds = "build/sdt_head/final/sdt_head.gds"
 
 # MODES
 [[mode]]

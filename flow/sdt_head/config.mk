@@ -19,6 +19,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
@@ -35,25 +37,32 @@ export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # PLACE
 # The chains are stitched after this placement by our own script, so the
-# placer may stay timing-driven.
+# placer may stay timing-driven. Their ports get buffers there too.
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
 
 # CLOCK TREE
 # The tree step's own repair ignores the port budgets, which follow the tree:
 # the hook sets the tree as built, reads the constraints again and repairs.
+export PRE_CTS_TCL = $(LEVEL_DIR)/spare_cells.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTE
-# Decap cells break Metal1 spacing when placed this late, so fill only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap goes into the rows before detailed routing. The fill cells that
+# close the gaps after it carry no decap, which would break Metal1 spacing
+# to the wires already drawn.
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
