@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# A bad case from tests/cases edits the design here, before the checks.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
 proc verdict {ok message} {
   if {$ok} {
     puts "ok    $message"
@@ -83,6 +88,7 @@ set pin_halo 20.0
 set side_halo 10.0
 set max_chain 400
 set spare_reach 150.0
+set pixel_strip 60.0
 
 # CORE
 # Rows are cut round the macros, so their outline is the core's.
@@ -237,6 +243,7 @@ foreach first $macros {
 # PARTITIONS
 # At the top, the partition's copies stand in one column at the west edge,
 # u_head0 at the north, at most 30 um apart, and the queue against their side.
+# The column may stand one strap pitch in, behind the pixel ports' buffers.
 if {$blocks ne {}} {
   set column [lsort -real -decreasing -index 1 [lmap inst $blocks {
     list $inst [microns [[$inst getBBox] yMin]]
@@ -244,8 +251,8 @@ if {$blocks ne {}} {
   set names [lmap entry $column {[lindex $entry 0] getName}]
   verdict [expr {$names eq [lsort -dictionary $names]}] "partitions from north to south: $names"
   set west [lsort -unique -real [lmap inst $blocks {microns [[$inst getBBox] xMin]}]]
-  verdict [expr {[llength $west] == 1 && [lindex $west 0] - $core_x0 < 30.0}] \
-    "partitions share one column at the west edge (x = $west)"
+  verdict [expr {[llength $west] == 1 && [lindex $west 0] - $core_x0 <= $pixel_strip + 0.01}] \
+    "partitions share one column at the west edge (x = $west), at most $pixel_strip um in"
   for {set i 1} {$i < [llength $column]} {incr i} {
     set upper [[lindex $column [expr {$i - 1}] 0] getBBox]
     set lower [[lindex $column $i 0] getBBox]
@@ -510,10 +517,12 @@ if {$level eq "sdt_head"} {
 }
 
 # SUPPLY TAPS
-# At the top, three taps a rail on each of the north and south edges, each
-# on a TopMetal2 wire of its net.
+# At the top, three taps a rail on each of the north and south edges: each
+# in the margin between the core and the die's edge, on a TopMetal2 wire of
+# its net and under a supply pin of that net.
 if {$level eq "shimla_sdt"} {
-  set source [open flow/shimla_sdt/taps.toml]
+  set taps_file [expr {[info exists ::env(CHECK_TAPS)] ? $::env(CHECK_TAPS) : "flow/shimla_sdt/taps.toml"}]
+  set source [open $taps_file]
   set current {}
   set taps {}
   foreach line [split [read $source] "\n"] {
@@ -523,10 +532,12 @@ if {$level eq "shimla_sdt"} {
     }
   }
   close $source
+  lassign [box_microns [$block getCoreArea]] area_x0 area_y0 area_x1 area_y1
   foreach net_name {VDD VSS} {
     foreach edge {north south} {
       set count 0
       set landed 0
+      set placed 0
       foreach tap $taps {
         lassign $tap name layer x y
         set tap_edge [expr {$y > ($die_y0 + $die_y1) / 2 ? "north" : "south"}]
@@ -534,6 +545,8 @@ if {$level eq "shimla_sdt"} {
           continue
         }
         incr count
+        set in_margin [expr {$x > $die_x0 && $x < $die_x1 && \
+          ($edge eq "north" ? $y > $area_y1 && $y < $die_y1 : $y < $area_y0 && $y > $die_y0)}]
         set on_wire 0
         foreach swire [[$block findNet $name] getSWires] {
           foreach sbox [$swire getWires] {
@@ -544,9 +557,23 @@ if {$level eq "shimla_sdt"} {
             }
           }
         }
+        set under_pin 0
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL"} {
+          foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+              if {$x >= [microns [$box xMin]] && $x <= [microns [$box xMax]] && \
+                  $y >= [microns [$box yMin]] && $y <= [microns [$box yMax]]} {
+                set under_pin 1
+              }
+            }
+          }
+        }
         incr landed $on_wire
+        incr placed [expr {$in_margin && $under_pin}]
       }
-      verdict [expr {$count == 3 && $landed == 3}] "$net_name taps on the $edge edge: $count, $landed on the net's TopMetal2"
+      verdict [expr {$count == 3 && $landed == 3 && $placed == 3}] \
+        "$net_name taps on the $edge edge: $count, $landed on the net's TopMetal2, $placed in the margin under a pin"
     }
   }
 }

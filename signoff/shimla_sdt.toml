@@ -1,9 +1,16 @@
-include = "signoff/shimla_sdt.limits.toml"
+include = ["signoff/shimla_sdt.limits.toml", "flow/shimla_sdt/taps.toml"]
 design = "designs/shimla_sdt.json"
 
+# The routed layout and its filled GDS, with the four partitions merged.
 [files]
 synth = "build/shimla_sdt/synth/shimla_sdt.v"
-def = "build/shimla_sdt/placed.def"
+def = "build/shimla_sdt/routed/shimla_sdt.def"
+gds = "build/shimla_sdt/routed/shimla_sdt.gds"
+
+# The whole die holds 77,000 cells with the partitions, so the decks run
+# without the extra rules, as at a release.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
@@ -90,11 +97,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The partition's timing views are the top's own, written from its database
+# with test_mode held at 0.
 [[macro]]
 name = "sdt_head"
 lef = "build/sdt_head/views/sdt_head.lef"
 gds = "build/sdt_head/final/sdt_head.gds"
-lib = { slow = "build/sdt_head/views/sdt_head_slow.lib", typical = "build/sdt_head/views/sdt_head_typ.lib", fast = "build/sdt_head/views/sdt_head_fast.lib" }
+lib = { slow = "build/shimla_sdt/views/sdt_head_slow.lib", typical = "build/shimla_sdt/views/sdt_head_typ.lib", fast = "build/shimla_sdt/views/sdt_head_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

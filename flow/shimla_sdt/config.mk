@@ -6,6 +6,8 @@ PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 LEVEL_DIR = $(PROJECT_ROOT)/flow/shimla_sdt
 PARTITION_DIR = $(PROJECT_ROOT)/flow/sdt_head
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/sdt_head/views
+PARTITION_TIMING ?= $(PROJECT_ROOT)/build/shimla_sdt/views
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/sdt_head/final/sdt_head.gds
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 QUEUE = RM_IHPSG13_1P_256x48_c2_bm_bist
 
@@ -14,21 +16,24 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/shimla_sdt/synth/shimla_sdt.
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/shimla_sdt/flow.sdc
 
 # LIBRARIES
-# The partition enters as the abstract and timing views of its placed layout.
+# The partition enters as the abstract of its layout and as timing views that
+# the top writes from the partition's database with test_mode held at 0.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(QUEUE).lef $(PARTITION_VIEWS)/sdt_head.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(QUEUE).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(QUEUE).gds $(PARTITION_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_DIR)/lib/$(QUEUE)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/sdt_head_slow.lib
+  $(SRAM_DIR)/lib/$(QUEUE)_slow_1p08V_125C.lib $(PARTITION_TIMING)/sdt_head_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_DIR)/lib/$(QUEUE)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/sdt_head_fast.lib
+  $(SRAM_DIR)/lib/$(QUEUE)_fast_1p32V_m55C.lib $(PARTITION_TIMING)/sdt_head_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
 # Four partitions of 317 rows stand in one column with 5 rows between them,
 # 1,283 rows in all. Margins of 18 rows north and south carry the supply
-# buses; 21 sites on the west leave the pixel pins a short way in. The east
-# column of 646 sites holds the queue and the top's own logic.
+# buses; 21 sites on the west leave the pixel pins a short way in. A strip
+# of 125 sites, one strap pitch, holds the pixel ports' buffers west of the
+# column, and the east column of 521 sites holds the queue and the top's own
+# logic.
 export DIE_AREA = 0 0 2130.24 4985.82
 export CORE_AREA = 10.08 68.04 2120.16 4917.78
 export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
@@ -47,12 +52,27 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
+# Spare groups join before the tree, so that their flops get clocks. The
+# tree builder balances the partitions' clock pins by the insertion delay of
+# their views, so their registers see the clock with the top's own. The
+# tree step's own repair ignores the port budgets, which follow the tree:
+# the hook sets the tree as built, reads the constraints again and repairs.
+export PRE_CTS_TCL = $(LEVEL_DIR)/spare_cells.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTE
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# A diode beside each partition input and each gate that a partition drives
+# goes in before global routing, since the partition's abstract carries no
+# antenna values. Decap fills the row gaps before detailed routing; the fill
+# cells that close the rest after it carry none, which would break Metal1
+# spacing to the wires already drawn.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/block_antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

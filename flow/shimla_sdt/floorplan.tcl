@@ -15,9 +15,13 @@ proc place_fixed {inst x y orient} {
 }
 
 # PARTITIONS
-# The copies of the hardened partition stand in one column against the west
+# The copies of the hardened partition stand in one column near the west
 # edge, u_head0 at the north, five rows apart. Each keeps its outline's
-# orientation, so its pixel pins face the west edge.
+# orientation, so its pixel pins face the west edge. The column stands one
+# strap pitch in from the core's west edge: that strip holds a buffer for
+# each pixel port, and a VDD and a VSS strap of the top's grid on the
+# partitions' own pitch.
+source [file join [file dirname [info script]] .. sdt_head strap_grid.tcl]
 set heads {}
 set queue {}
 foreach inst [$block getInsts] {
@@ -36,34 +40,59 @@ if {[llength $heads] != 4 || $queue eq {}} {
 set channel [expr {5 * $row_height}]
 set head_height [expr {[[[lindex $heads 0] getMaster] getHeight] / $dbu}]
 set head_width [expr {[[[lindex $heads 0] getMaster] getWidth] / $dbu}]
+set column_x0 [expr {$core_x0 + $::strap_pitch}]
+set column_x1 [expr {$column_x0 + $head_width}]
 set y [expr {$core_y1 - $head_height}]
 foreach head $heads {
-  place_fixed $head $core_x0 $y R0
+  place_fixed $head $column_x0 $y R0
   set y [expr {$y - $head_height - $channel}]
 }
 
-# Cells and rails stay out of the channels between the partitions: rows
-# there start east of the column.
-set column_x1 [expr {$core_x0 + $head_width}]
+# ROWS
+# Rows east of the column hold the top's logic. In the strip, rows stand
+# only beside each partition's pixel pins, 20 um beyond them either way,
+# and none run under the partitions or through the channels between them.
+set band_margin 20.0
+set bands {}
+foreach head $heads {
+  set low 1e9
+  set high -1e9
+  foreach iterm [$head getITerms] {
+    if {[string match pix_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box yMin] / $dbu)}]
+      set high [expr {max($high, [$box yMax] / $dbu)}]
+    }
+  }
+  lappend bands [list [expr {$low - $band_margin}] [expr {$high + $band_margin}]]
+}
+
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set sites [$row getSiteCount]
+  odb::dbRow_destroy $row
+
+  set east [expr {int(ceil(($column_x1 * $dbu - $row_x) / double($site_width)))}]
+  odb::dbRow_create $block $name $site [expr {$row_x + $east * $site_width}] $row_y $orient HORIZONTAL \
+    [expr {$sites - $east}] $site_width
+  foreach band $bands {
+    lassign $band low high
+    if {$row_y / $dbu >= $low && ($row_y / $dbu) + $row_height <= $high} {
+      set west [expr {int(floor(($column_x0 * $dbu - $row_x) / double($site_width)))}]
+      odb::dbRow_create $block ${name}_strip $site $row_x $row_y $orient HORIZONTAL $west $site_width
+    }
+  }
+}
+
+# Cells stay out of the channels between the partitions.
 foreach upper [lrange $heads 0 end-1] lower [lrange $heads 1 end] {
   set top [expr {[[$upper getBBox] yMin] / $dbu}]
   set bottom [expr {[[$lower getBBox] yMax] / $dbu}]
-  create_blockage -region [list $core_x0 $bottom $column_x1 $top]
-  foreach row [$block getRows] {
-    set row_y [expr {[lindex [$row getOrigin] 1] / $dbu}]
-    if {$row_y < $bottom - 0.01 || $row_y > $top - 0.01} {
-      continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    lassign [$row getOrigin] row_x origin_y
-    set skip [expr {int(ceil(($column_x1 * $dbu - $row_x) / double($site_width)))}]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set sites [expr {[$row getSiteCount] - $skip}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [expr {$row_x + $skip * $site_width}] $origin_y $orient HORIZONTAL $sites $site_width
-  }
+  create_blockage -region [list $column_x0 $bottom $column_x1 $top]
 }
 
 # QUEUE
@@ -86,4 +115,3 @@ create_blockage -inst [$queue getName] -region [list \
 
 set ::scan_clocks {clk hclk}
 source [file join [file dirname [info script]] .. sdt_head scan_replace.tcl]
-source [file join [file dirname [info script]] .. sdt_head spares.tcl]

@@ -64,15 +64,6 @@ foreach head $heads {
   }
 }
 
-# Each pixel net runs straight from its pin to the partition, 10 um, and no
-# cell may join it: the nearest rows lie beyond the partitions, so a buffer
-# would add millimetres of wire to the tightest budget of the chip.
-foreach bterm [$block getBTerms] {
-  if {[string match pix* [$bterm getName]]} {
-    [$bterm getNet] setDoNotTouch 1
-  }
-}
-
 # EAST
 # Events beside the queue, AHB-Lite with the core clock and reset at
 # mid-height.

@@ -1,0 +1,133 @@
+import re
+import pya
+
+FILLER = 22
+ACTIV = 1
+TRANS = 26
+NO_METAL_FILL = 160
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+
+# The partitions and the queue carry their own fill, so the top fills only
+# its own area: the east column, the channels between the partitions and
+# the margins. Metal1 to Metal5 take squares clear of every drawn shape of
+# the top and of the blocks' outlines; Activ takes them only outside every
+# cell's outline. TopMetal1 and TopMetal2 meet their density with the
+# supply straps alone.
+
+# Squares of the kit's fill rules, (size, space) in um, large first.
+METAL_SQUARES = [(4.0, 2.0), (1.0, 2.0)]
+ACTIV_SQUARE = (3.4, 1.6)
+
+# Clearances in um: fill to drawn metal (MFil.c), to TRANS (MFil.d), to a
+# block's outline and to the die's edge.
+METAL_SPACE = 0.42
+METAL_TRANS_SPACE = 1.0
+METAL_BLOCK_SPACE = 1.0
+METAL_EDGE = 1.0
+ACTIV_CELL_SPACE = 1.5
+ACTIV_EDGE = 2.0
+
+layout = pya.Layout()
+layout.read(input)
+top_cell = layout.cell(top)
+dbu = layout.dbu
+
+
+def units(value):
+    return int(round(value / dbu))
+
+
+# OUTLINE
+# The die from the DEF, so that no shape of the stream widens it.
+die_units = None
+die_box = None
+with open(def_file) as stream:
+    for line in stream:
+        unit = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if unit:
+            die_units = int(unit.group(1))
+        corners = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if corners:
+            die_box = [int(value) for value in corners.groups()]
+            break
+if die_units is None or die_box is None:
+    raise SystemExit(f"{def_file} gives no units or die area")
+die = pya.Region(pya.Box(*(units(value / die_units) for value in die_box)))
+
+# BLOCKS AND CELLS
+# Instances wider than 100 um are the partitions and the queue: their
+# contents are never read, only their outlines.
+blocks = pya.Region()
+cells = pya.Region()
+block_names = set()
+for instance in top_cell.each_inst():
+    cells.insert(instance.bbox())
+    if instance.cell.bbox().width() > units(100.0):
+        blocks.insert(instance.bbox())
+        block_names.add(instance.cell.name)
+blocks.merge()
+cells.merge()
+
+
+def drawn(number):
+    """Shapes of a layer number on every datatype, in the top cell and its cells but the blocks."""
+    region = pya.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer != number:
+            continue
+        shapes = pya.RecursiveShapeIterator(layout, top_cell, index)
+        for name in block_names:
+            shapes.unselect_cells(name)
+        region.insert(shapes)
+    return region.merged()
+
+
+def square_cell(name, number, size):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, units(size), units(size)))
+    return cell
+
+
+def fill(free, number, squares, label):
+    """Fills free with squares of each size in turn, flattened into the top cell."""
+    target = layout.layer(number, FILLER)
+    count = 0
+    area = 0
+    for size, space in squares:
+        cell = square_cell(f"fill_{label}_{size:g}", number, size)
+        pitch = units(size + space)
+        box = pya.Box(0, 0, units(size), units(size))
+        top_cell.fill_region(free, cell.cell_index(), box, pya.Vector(pitch, 0), pya.Vector(0, pitch), None)
+        placed = pya.Region()
+        for instance in list(top_cell.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                placed.insert(box.transformed(instance.trans))
+                instance.delete()
+        layout.delete_cell(cell.cell_index())
+        top_cell.shapes(target).insert(placed)
+        count += placed.count()
+        area += placed.area()
+        free = free - placed.sized(units(space))
+    return count, area * dbu * dbu
+
+
+report = []
+trans = drawn(TRANS)
+no_metal_fill = drawn(NO_METAL_FILL)
+
+# METAL1 TO METAL5
+for name, number in METALS.items():
+    keep_out = drawn(number).sized(units(METAL_SPACE)) + trans.sized(units(METAL_TRANS_SPACE)) \
+        + no_metal_fill + blocks.sized(units(METAL_BLOCK_SPACE))
+    free = die.sized(-units(METAL_EDGE)) - keep_out
+    report.append((name,) + fill(free, number, METAL_SQUARES, name))
+
+# ACTIV
+free = die.sized(-units(ACTIV_EDGE)) - cells.sized(units(ACTIV_CELL_SPACE)) - trans.sized(units(1.0))
+report.append(("Activ",) + fill(free, ACTIV, [ACTIV_SQUARE], "Activ"))
+
+die_area = die.area() * dbu * dbu
+for name, count, area in report:
+    print(f"{name}: {count} fill shapes, {area:.0f} um2, {100.0 * area / die_area:.2f}% of the die")
+
+layout.write(output)
