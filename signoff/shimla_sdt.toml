@@ -105,7 +105,27 @@ lef = "build/sdt_head/views/sdt_head.lef"
 gds = "build/sdt_head/final/sdt_head.gds"
 lib = { slow = "build/shimla_sdt/views/sdt_head_slow.lib", typical = "build/shimla_sdt/views/sdt_head_typ.lib", fast = "build/shimla_sdt/views/sdt_head_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite port serves every transfer as a single one, so SEQ counts as NONSEQ, and no access means anything else by its protection"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_head*.rst_n"]
+modes = ["func", "mbist"]
+reason = "each partition releases rst_n through its own two-stage synchronizer on clk, which the partition's own crossings check holds"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_head*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "scan data moves only in shift mode; with scan_en low each chain's first flop takes its functional input"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
