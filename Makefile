@@ -132,8 +132,14 @@ ci:
 	@CHECK_GROUPS=$(CHECK_GROUPS_CI) scripts/run_steps $(CI_LANES)
 
 # FULL SIGN-OFF
-# The layout reaches placement so far. Routing, the GDS and the partition's views join
-# here as the flow reaches them; until then the whole run leaves those checks open.
-signoff: def-sdt_head synth-shimla_sdt
-	signoff run signoff/sdt_head.toml
-	signoff run signoff/shimla_sdt.toml
+# Every level from a clean checkout to its filled GDS, the partition's views, the project's
+# own layout, scan, four-state, BIST and flat timing checks on the routed netlists, then the
+# sign-off command on each level, one whole run at a time. Outside CI: about two hours.
+ROUTED_DFT = DFT_HEAD_NETLIST=build/sdt_head/final/sdt_head.v DFT_TOP_NETLIST=build/shimla_sdt/routed/shimla_sdt.v
+
+signoff: final-sdt_head views-sdt_head gds-top
+	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head
+	$(MAKE) flat-timing-top
+	$(MAKE) check-dft check-dft-bad $(ROUTED_DFT)
+	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head
+	signoff run signoff/shimla_sdt.toml --out build/signoff/shimla_sdt

@@ -10,3 +10,5 @@ place-sdt_head,2026-12-22,b135cd1,placement,0.00,0.00,-0.44,0,,1104000,18 chains
 place-shimla_sdt,2026-12-22,b135cd1,placement,-0.56,-0.72,-0.60,0,,,test_mode into u_head0 and u_head1 timed as a 4.5 ns budget
 place-sdt_head,2026-12-22,69b8cef,placement,0.00,0.00,-0.24,0,,1104000,test_mode bound to the shift period in the flow; worst setup slack +0.77 ns
 place-shimla_sdt,2026-12-22,69b8cef,placement,-0.61,-1.03,-0.61,0,,,raw rst_n into u_head0 u_head1 u_head3 through the partition's scan reset bypass
+route-shimla_sdt,2026-12-22,2037989,GDS,0.896,0.00,0.086,0,0,8780324,partitions merged; bsr_tdo buffered; sign-off timing groups pass on the routed top (views of sdt_head); flat timing worst setup +0.907 and hold +0.089 ns
+route-sdt_head,2026-12-22,2037989,GDS,0.992,0.00,0.043,0,,1137893,scan ports buffered; sign-off slack and electrical pass at all corners and modes; Metal2-5 and TopMetal2 fill in tiles; the whole sign-off run read an earlier fill pass and failed drc on Metal2, Metal3 and TopMetal2 density

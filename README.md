@@ -20,33 +20,38 @@ edge and every other pin on the east edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints of every mode, synthesis, and the flow through
-placement of both levels are in place. Clock trees, routing, GDS and the full
-sign-off of each level are the next work, and `signoff/pending` lists every
-open item with its figure.
+The design is **not signed off**. Both levels are routed to a filled GDS, the
+partition with its LEF and its Liberty view of each corner, and the first
+whole sign-off run has been made on each level. RTL freeze is not declared
+yet: the partition's outline is still to be set at 52% after the tree (it is
+53.4% now). `signoff/pending` lists every open item with its figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Line period, worst head, workload | at most 1,088 cycles | 1,088 | bench run workload (`FIGURE line_cycles`) |
-| Bench runs | all pass | 10 of 10 pass | `signoff run --only design,bench`, both levels |
+| Bench runs | all pass | 12 of 12 pass, 24 s | `signoff run --only design,bench`, both levels |
+| Line and branch coverage | 90% | top 98.8% and 98.0%, partition 99.0% and 98.1% | `signoff run --only coverage` |
 | `TAPS` | 2 to 6, nearest 16,000 cells | 2 | first synthesis, `runs/first_synthesis.rst` |
 | `sdt_head` logic cells (first synthesis, `TAPS` 2) | planned 16,000, ceiling 32,000 | 27,951 | first synthesis |
-| `sdt_head` logic cells, flops (current netlist) | | 28,722, 6,495 | `make synth-sdt_head` |
 | `shimla_sdt` own logic cells | planned 13,000, ceiling 26,000 | 2,426 | `make synth-shimla_sdt` |
-| `sdt_head` placed, slow corner, WNS / TNS | WNS no worse than -0.43 ns | 0.00 / 0.00 ns (worst +0.77 ns) | `make reports-sdt_head` |
-| `shimla_sdt` placed, slow corner, WNS / TNS | | -0.61 / -1.03 ns | `make reports-shimla_sdt` |
-| `sdt_head` utilization as placed | 52% | 51.8% | `make check-floorplan-sdt_head` |
-| Scan chains of `sdt_head` | at most 400 flops | 18 chains of 360 or 361 | `make check-floorplan-sdt_head` |
-| Equivalence, synthesized and placed `sdt_head` against RTL | proved | proved | `make eq-sdt_head eq-sdt_head-placed` |
-| Mutants caught, `sdt_head` | 26 of 30, 14 of 20 in control | 22 of 30, control passed | CI |
-| Mutants caught, `shimla_sdt` | 26 of 30, 14 of 20 in control | 22 of 30, 10 of 20 | CI |
-| Clocks, routing, DRC, LVS, IR, power | see the limits | not run yet | |
+| `sdt_head` placed, slow corner, WNS / TNS | WNS no worse than -0.43 ns | 0.00 / 0.00 ns | `make reports-sdt_head` (commit 69b8cef) |
+| `shimla_sdt` placed, slow corner, WNS / TNS | | -0.61 / -1.03 ns | `make reports-shimla_sdt` (commit 69b8cef) |
+| `sdt_head` routed, setup / hold slack, every mode and corner | at least 0 | +0.99 / +0.043 ns | whole sign-off run of `sdt_head` |
+| `shimla_sdt` routed, setup / hold slack | at least 0 | +0.896 / +0.086 ns | whole sign-off run of `shimla_sdt` |
+| Flat timing, both levels, worst setup / hold | at least 0 | +0.907 / +0.089 ns | `make flat-timing-top` |
+| `sdt_head` utilization after the tree with spares | 52% | 53.4% | `runs/head_route.rst` |
+| Scan chains | at most 400 flops | 18 chains of 360 or 361 in the partition; 76 at the top | `make check-dft` on the routed netlists |
+| Mutants caught, `sdt_head` | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants caught, `shimla_sdt` | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | `signoff run --only mutants` |
+| DRC | clean | partition: Metal2, Metal3 and TopMetal2 density short | whole sign-off run of `sdt_head` |
+| Antenna, top | clean | 1 net at ratio 697 | whole sign-off run of `shimla_sdt` |
 
-Figures are from the commit that carries this table. The top's placed misses
-are the raw `rst_n` paths into the partitions through the scan reset bypass,
-which the flow's constraints still time as functional; every sign-off mode
-fixes `test_mode` by case analysis, where these paths do not exist.
+Figures are from commit 2037989 and the sign-off configuration of the commit
+that carries this table. The whole run of `sdt_head` passed every check but
+drc (density), mutants and record. The whole run of `shimla_sdt` had not
+finished drc, ir and routing when the table was written; antenna and lvs
+(the partition is not yet signed off at its own level) are open.
+Records of each run are in `runs/`.
 
 ## Layout of the repository
 
@@ -76,7 +81,9 @@ the step each one runs. `build/` holds every result.
 | `make reports-<level>`, `make check-floorplan-<level>` | placed timing, congestion, picture, and the floorplan and scan check |
 | `make eq-sdt_head` | equivalence of the synthesized partition with the RTL |
 | `make ci` | everything CI runs |
-| `make signoff` | every level through the flow and the sign-off command (outside CI) |
+| `make final-sdt_head`, `make views-sdt_head`, `make gds-top` | each level to its filled GDS, and the partition's views |
+| `make check-layout-top`, `make flat-timing-top`, `make check-dft` | the layout checks, flat timing, and the scan, four-state and BIST simulations |
+| `make signoff` | every level through the flow, the own checks and the sign-off command (outside CI) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). It runs, for
 both levels, `signoff run --only lock,design,bench,mutants`, then places
