@@ -25,11 +25,11 @@ LAYOUT_FLOW_VARIABLES_shimla_sdt = PARTITION_VIEWS=$(CURDIR)/$(LAYOUT_VIEWS)
 # Scripts that no stage list names are floorplan inputs.
 LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl
 LAYOUT_CTS_SCRIPTS := spare_cells.tcl post_cts.tcl
-LAYOUT_ROUTE_SCRIPTS := decap.tcl
-LAYOUT_FINAL_SCRIPTS := fill.py
+LAYOUT_ROUTE_SCRIPTS := port_antennas.tcl decap.tcl
+LAYOUT_GDS_SCRIPTS := fill.py
 LAYOUT_LATER_SCRIPTS := abstract.tcl picture.tcl timing.tcl
 LAYOUT_STAGE_SCRIPTS = $(LAYOUT_PLACE_SCRIPTS) $(LAYOUT_CTS_SCRIPTS) $(LAYOUT_ROUTE_SCRIPTS) \
-  $(LAYOUT_FINAL_SCRIPTS) $(LAYOUT_LATER_SCRIPTS)
+  $(LAYOUT_GDS_SCRIPTS) $(LAYOUT_LATER_SCRIPTS)
 layout_constraints = $(filter-out $(foreach other,$(filter-out $(1),$(LAYOUT_LEVELS)),flow/constraints/$(other)/%),\
   $(shell find flow/constraints -type f 2>/dev/null | sort))
 layout_scripts = $(wildcard flow/$(1)/*.tcl flow/sdt_head/*.tcl flow/$(1)/*.py flow/sdt_head/*.py flow/$(1)/*.toml)
@@ -93,7 +93,13 @@ $(call layout_stamps,$(1))/route.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_R
 	$$(layout_stamp)
 
 $(call layout_stamps,$(1))/final.sha: LAYOUT_SETTINGS = $(call layout_settings_part,$(1),FINAL)
-$(call layout_stamps,$(1))/final.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_FINAL_SCRIPTS)) layout-force
+$(call layout_stamps,$(1))/final.sha: layout-force
+	$$(layout_stamp)
+
+# The fill goes into the stream alone, so a change to it leaves the database
+# and the views as they are.
+$(call layout_stamps,$(1))/gds.sha: LAYOUT_SETTINGS = true
+$(call layout_stamps,$(1))/gds.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_GDS_SCRIPTS)) layout-force
 	$$(layout_stamp)
 
 # FLOORPLAN
@@ -124,7 +130,7 @@ $(call layout_results,$(1))/6_final.def: $(call layout_results,$(1))/5_route.odb
 # GDS
 # The layout is streamed with the macros' and cells' layouts, and the fill
 # goes into the top cell of that stream alone.
-$(call layout_outputs,$(1))/final/$(1).gds: $(call layout_results,$(1))/6_final.def
+$(call layout_outputs,$(1))/final/$(1).gds: $(call layout_results,$(1))/6_final.def $(call layout_stamps,$(1))/gds.sha
 	mkdir -p $$(@D)
 	$(call layout_flow,$(1)) do-gds
 	klayout -b -r $(CURDIR)/flow/sdt_head/fill.py \

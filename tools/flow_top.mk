@@ -253,3 +253,11 @@ check-layout-top-bad: $(top_stages)/6_final
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_late_clocks.tcl,build/$(TOP)/check_bad/clocks.log,clk skew among the registers of shimla_sdt)
 	grep -E "^FAIL +u_head0 registers" build/$(TOP)/check_bad/clocks.log
+
+# The partition's outline cut back to its width before freeze.
+.PHONY: check-layout-head-bad
+check-layout-head-bad: $(TOP_VIEWS)/sdt_head_slow.lib
+	mkdir -p build/sdt_head/check_bad
+	$(call bad_check,$(call check_layout,sdt_head,$(head_final)/sdt_head.def,$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.spef,$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.sdc) \
+	  CHECK_LEFS="$(view_lefs)" CHECK_LIBS="$(call view_libs,slow)" CHECK_VIEW=$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.lib \
+	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_outline_narrow.tcl,build/sdt_head/check_bad/outline.log,utilization after the tree 5[3-9])
