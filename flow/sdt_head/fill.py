@@ -19,7 +19,7 @@ METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
 # it. Strips follow the layer's routing direction, since the free space
 # between the wires runs that way.
 METAL_SHAPES = [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)]
-TOP_METAL2_SHAPES = [(5.5, 10.0), (5.0, 5.0)]
+TOP_METAL2_SHAPES = [(6.3, 10.0), (5.5, 10.0), (5.0, 10.0), (5.0, 5.0)]
 ACTIV_SHAPE = (3.4, 3.4)
 ACTIV_SPACE = 1.6
 
@@ -126,7 +126,7 @@ def fill(area, shapes, space, number):
         left = pya.Region()
         scratch.fill_region(area, pattern(number, width, height).cell_index(), footprint,
                             pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
-                            None, left, pya.Vector(0, 0), None, footprint)
+                            None, left, pya.Vector(0, 0), None)
         area = left
     scratch.flatten(False)
     placed = pya.Region(scratch.shapes(layout.layer(number, FILLER)))
