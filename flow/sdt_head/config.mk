@@ -24,12 +24,13 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-# Placed at 1,800 by 1,202 um, the first netlist of the full RTL (TAPS 4)
-# took 1,106,000 um2 of cells and macros, so 52% asks for 2,127,000 um2 of
-# core: 3,730 sites by 315 rows (1,790.4 by 1,190.7 um) give 51.9%, with one
-# row and ten sites of margin to the die edge.
-export DIE_AREA = 0 0 1800 1198.26
-export CORE_AREA = 4.8 3.78 1795.2 1194.48
+# Utilization counts cells, buffers, the tree, spares, diodes and macros over
+# the core, after the tree. On a core of 3,829 sites they took 1,146,992 um2
+# (52.4%), so 52% asks for 2,205,754 um2 of core. At 315 rows (1,190.7 um)
+# that is 1,852.5 um, and 3,860 sites (1,852.8 um) give 52.0%, with one row
+# and ten sites of margin to the die edge.
+export DIE_AREA = 0 0 1862.4 1198.26
+export CORE_AREA = 4.8 3.78 1857.6 1194.48
 export MAKE_TRACKS = $(LEVEL_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -64,5 +65,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # Decap goes into the rows before detailed routing. The fill cells that
 # close the gaps after it carry no decap, which would break Metal1 spacing
 # to the wires already drawn.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/port_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -34,8 +34,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # of 125 sites, one strap pitch, holds the pixel ports' buffers west of the
 # column, and the east column of 521 sites holds the queue and the top's own
 # logic.
-export DIE_AREA = 0 0 2130.24 4985.82
-export CORE_AREA = 10.08 68.04 2120.16 4917.78
+export DIE_AREA = 0 0 2192.64 4985.82
+export CORE_AREA = 10.08 68.04 2182.56 4917.78
 export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
