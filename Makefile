@@ -138,7 +138,7 @@ ci:
 ROUTED_DFT = DFT_HEAD_NETLIST=build/sdt_head/final/sdt_head.v DFT_TOP_NETLIST=build/shimla_sdt/routed/shimla_sdt.v
 
 signoff: final-sdt_head views-sdt_head gds-top
-	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head
+	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head check-layout-head-bad
 	$(MAKE) flat-timing-top
 	$(MAKE) check-dft check-dft-bad $(ROUTED_DFT)
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head

@@ -52,6 +52,7 @@ set spare_share {0.5 2.0}
 set skew_limit 0.30
 set partition_limit 0.30
 set view_limit 0.10
+set outline_target {sdt_head {51.5 52.5}}
 
 # DECAP IN EVERY ROW GAP
 # A gap is a run of fill and decap cells between two other cells of a row.
@@ -189,6 +190,45 @@ foreach flop $flops {
 }
 verdict [expr {$flops ne {} && $far eq {}}] [format "%d of %d flops further than %.0f um from a spare group, the farthest %.1f um%s" \
   [llength $far] [llength $flops] $spare_reach $farthest [expr {$far eq {} ? "" : ": [lrange $far 0 2]"}]]
+
+# OUTLINE AND UTILIZATION
+# A partition's outline is a rectangle sized for its utilization after the
+# tree: cells, buffers, the tree, spares and macros over the core that its
+# rows span. Decap and fill are not counted.
+if {[dict exists $outline_target $level]} {
+  set die [$block getDieArea]
+  set rows_box {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$rows_box eq {}} {
+      set rows_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $rows_box x0 y0 x1 y1
+      set rows_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  if {$rows_box eq {}} {
+    verdict 0 "$level has no rows"
+  } else {
+    lassign $rows_box x0 y0 x1 y1
+    set core_area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+    set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    lassign [dict get $outline_target $level] low high
+    puts [format "      die %.2f by %.2f um, core %.2f by %.2f um, cells %.0f um2, macros %.0f um2" \
+      [microns [$die dx]] [microns [$die dy]] [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] \
+      $cell_area $macro_area]
+    verdict [expr {$percent >= $low && $percent <= $high}] \
+      [format "utilization after the tree %.2f%% of the core, target %s to %s%%" $percent $low $high]
+  }
+}
 
 # CLOCK SKEW AND INSERTION DELAY
 # Each register's clock arrival is the middle of its early and late figure.
