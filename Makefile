@@ -10,7 +10,7 @@ include $(wildcard tools/*.mk)
 design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 constraint_files = flow/constraints/common/margins.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
 
-.PHONY: all ci signoff sim first-synthesis FORCE
+.PHONY: all ci signoff sim sim-sdt_head first-synthesis FORCE
 all: $(foreach level,$(LEVELS),synth-$(level))
 FORCE:
 
@@ -114,6 +114,17 @@ sim: build/sim/files.f
 build/sim/files.f: FORCE
 	@mkdir -p build/sim
 	@python3 scripts/bench_files.py designs/shimla_sdt.json > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# PARTITION BENCH
+# RUN cleared against the first beat of a line, which the top's bench cannot see.
+sim-sdt_head: build/sim/head_files.f
+	$(call simulate,build/sim/head_files.f,sdt_head_tb,+test=drain) | tee build/sim/head_run.log
+	@tail -n 1 build/sim/head_run.log | grep -q "^BENCH PASS"
+
+build/sim/head_files.f: FORCE
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/sdt_head.json tb/sdt_head_tb.sv > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # CONTINUOUS INTEGRATION

@@ -91,3 +91,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the floorplan, so the RTL ties scan_out low and reads no scan_in"
+
+# BENCHES
+# The top's bench cannot see mbist_drained, which must stay low for the whole of a processed line.
+[[extra_bench]]
+top = "sdt_head_tb"
+files = ["tb/sdt_head_tb.sv"]
+plusargs = ["+test=drain"]
