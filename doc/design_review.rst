@@ -9,8 +9,9 @@ requirement was eased.
 
 The last column names the bench run or the check that covers each case. The
 twelve bench runs pass in the simulator on the RTL of the commit that the README
-names. Checks that need a routed layout (flat timing, IR, the scan shift
-simulation, the netlist BIST and TAP simulation) have not run yet.
+names. The checks that need a routed layout (flat timing, IR, the scan shift
+simulation, the netlist BIST and TAP simulation) ran on the routed layouts
+of both levels; the README gives their figures and the runs that made them.
 
 .. list-table::
    :header-rows: 1

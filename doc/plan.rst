@@ -709,19 +709,22 @@ as upright Metal4 stripes, and blocks Metal1 to Metal4. The wrappers tie
 Floorplan
 ---------
 
-Utilization is counted as placed: standard cells (buffers, clock tree and
-spares included, fill and decap not) and macros over the core area. The
-partition outline is fixed at RTL freeze. Until then it follows the trial
-netlists, and the figures below are from the trial flow.
+Utilization is counted as placed after the clock tree: standard cells
+(buffers, clock tree, spares and antenna diodes included, fill and decap not)
+and macros over the core area. The partition outline is fixed at RTL freeze
+(see RTL freeze below).
 
 Partition
 ~~~~~~~~~
 
 The plan's first estimate (1,450 x 1,000 um) rested on 16,000 cells. The first
 synthesis gave 28,722 logic cells and 6,495 flops at ``TAPS`` 2 (see the
-first synthesis run record), so the outline grows. Placed, the cells and
-macros of that netlist cover about 1,104,000 um2. At 52% this asks for a core
-of about 2,123,000 um2.
+first synthesis run record), so the outline grew. It was sized twice from
+routed layouts. The first, on a core of 3,730 sites (1,790.4 um), took
+1,137,893 um2 after the tree (53.4%), which asked for 3,829 sites. On those,
+with a diode added beside every input pin, the cells and macros took
+1,146,992 um2 (52.4%), since the wider core added buffers and wire. The
+frozen outline is sized from that second figure.
 
 .. list-table::
    :header-rows: 1
@@ -730,14 +733,18 @@ of about 2,123,000 um2.
      - Figure
    * - macros, four SRAMs
      - 431,509 um2
-   * - cells and macros as placed (trial flow)
-     - 1,104,000 um2
-   * - core, 3,730 sites by 315 rows
-     - 1,790.4 x 1,190.7 um
-   * - die
-     - 1,800 x 1,198.26 um
-   * - utilization as placed (trial flow)
-     - 51.8%
+   * - cells and macros after the tree, on 3,829 sites
+     - 1,146,992 um2
+   * - core asked for at 52%
+     - 2,205,754 um2
+   * - core, 3,860 sites by 315 rows
+     - 1,852.8 x 1,190.7 um (2,206,129 um2)
+   * - die, one row and ten sites of margin
+     - 1,862.4 x 1,198.26 um
+   * - cells and macros after the tree, frozen outline
+     - 1,145,826 um2
+   * - utilization after the tree, frozen outline
+     - 51.9%
 
 The two deficit SRAMs sit in the north corners, pins facing south (R0). The
 density SRAM sits in the south-west corner beside the pixel input and the
@@ -775,14 +782,18 @@ with the partition's outline above.
    * - height, 4 × 317 rows + 3 × 5 rows + 2 × 18 rows (supply margins), plus
        the die margin
      - 4,985.82 um
-   * - width, 21 sites (west gap) + 1,800 + 646 sites (column) + die margin
-     - 2,130.24 um
+   * - width, 10.08 um die margin + 125 sites (strip) + 1,862.4 um
+       (partition) + 521 sites (east column) + 10.08 um die margin
+     - 2,192.64 um
    * - channel between partitions
      - 18.9 um
    * - east column
-     - 310 um
+     - 250.08 um
    * - top's own logic cells at the first synthesis
      - about 2,300 (the plan's estimate was 13,000)
+
+The strip west of the column, one strap pitch wide, holds a buffer for each
+pixel port and a VDD and a VSS strap of the top's grid.
 
 The column is far wider than its own cells need, because the four heads'
 buses turn there and the queue needs its width and halo. It can shrink once
@@ -900,4 +911,14 @@ result, and none is covered by a failing test yet.
 RTL freeze
 ----------
 
-The outline is fixed at RTL freeze.
+RTL freeze is declared on the RTL of commit b135cd1, the last commit that
+changed ``rtl/``. The first whole sign-off runs and the routed layouts of both
+levels called for no RTL change. From freeze on, an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message, and
+line and branch coverage runs in CI.
+
+The partition outline is fixed with it at 1,862.4 x 1,198.26 um (core
+1,852.8 x 1,190.7 um), derived under Floorplan above. The top widens by the
+same 62.4 um. A layout check of our own holds the routed partition to 51.5
+to 52.5% after the tree and fails on a core cut back to the earlier width
+(``tests/cases/layout_outline_narrow.tcl``).
