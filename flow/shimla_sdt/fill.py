@@ -5,7 +5,8 @@ FILLER = 22
 ACTIV = 1
 TRANS = 26
 NO_METAL_FILL = 160
-METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+METALS = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
+          "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 
 # The partitions and the queue carry their own fill, so the top fills only
 # its own area: the east column, the channels between the partitions and
@@ -14,8 +15,12 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 # cell's outline. TopMetal1 and TopMetal2 meet their density with the
 # supply straps alone.
 
-# Squares of the kit's fill rules, (size, space) in um, large first.
-METAL_SQUARES = [(4.0, 2.0), (1.0, 2.0)]
+# Fill shapes in um, largest first. Strips follow the layer's routing
+# direction, since the free space between the wires runs that way. Squares
+# of 4 um at a 6 um pitch had left an 800 um window of Metal2 at 24.7%, under
+# the kit's 25% (M2Fil.h).
+METAL_SHAPES = [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)]
+METAL_FILL_SPACE = 0.45
 ACTIV_SQUARE = (3.4, 1.6)
 
 # Clearances in um: fill to drawn metal (MFil.c), to TRANS (MFil.d), to a
@@ -82,22 +87,22 @@ def drawn(number):
     return region.merged()
 
 
-def square_cell(name, number, size):
+def shape_cell(name, number, width, height):
     cell = layout.create_cell(name)
-    cell.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, units(size), units(size)))
+    cell.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, units(width), units(height)))
     return cell
 
 
-def fill(free, number, squares, label):
-    """Fills free with squares of each size in turn, flattened into the top cell."""
+def fill(free, number, shapes, label):
+    """Fills free with shapes of each size in turn, flattened into the top cell."""
     target = layout.layer(number, FILLER)
     count = 0
     area = 0
-    for size, space in squares:
-        cell = square_cell(f"fill_{label}_{size:g}", number, size)
-        pitch = units(size + space)
-        box = pya.Box(0, 0, units(size), units(size))
-        top_cell.fill_region(free, cell.cell_index(), box, pya.Vector(pitch, 0), pya.Vector(0, pitch), None)
+    for width, height, space in shapes:
+        cell = shape_cell(f"fill_{label}_{width:g}_{height:g}", number, width, height)
+        box = pya.Box(0, 0, units(width), units(height))
+        top_cell.fill_region(free, cell.cell_index(), box, pya.Vector(units(width + space), 0),
+                             pya.Vector(0, units(height + space)), None)
         placed = pya.Region()
         for instance in list(top_cell.each_inst()):
             if instance.cell_index == cell.cell_index():
@@ -116,15 +121,18 @@ trans = drawn(TRANS)
 no_metal_fill = drawn(NO_METAL_FILL)
 
 # METAL1 TO METAL5
-for name, number in METALS.items():
+for name, (number, direction) in METALS.items():
     keep_out = drawn(number).sized(units(METAL_SPACE)) + trans.sized(units(METAL_TRANS_SPACE)) \
         + no_metal_fill + blocks.sized(units(METAL_BLOCK_SPACE))
     free = die.sized(-units(METAL_EDGE)) - keep_out
-    report.append((name,) + fill(free, number, METAL_SQUARES, name))
+    shapes = [(width, height, METAL_FILL_SPACE) if direction == "vertical" else (height, width, METAL_FILL_SPACE)
+              for width, height in METAL_SHAPES]
+    report.append((name,) + fill(free, number, shapes, name))
 
 # ACTIV
 free = die.sized(-units(ACTIV_EDGE)) - cells.sized(units(ACTIV_CELL_SPACE)) - trans.sized(units(1.0))
-report.append(("Activ",) + fill(free, ACTIV, [ACTIV_SQUARE], "Activ"))
+size, space = ACTIV_SQUARE
+report.append(("Activ",) + fill(free, ACTIV, [(size, size, space)], "Activ"))
 
 die_area = die.area() * dbu * dbu
 for name, count, area in report:
