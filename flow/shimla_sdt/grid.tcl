@@ -56,10 +56,14 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 
+# A bus wider than 30 um would need slits (Slt.c), so each is at most 28 um
+# wide: the VDD bus keeps to the die edge and the VSS bus under it is drawn
+# as two bands, one at each side of the margin.
+set bus_width 28.0
 set south_vss [list [expr {$die_y0 + $edge_clear}] [expr {$core_y0 - $edge_clear}]]
 set north_vss [list [expr {$core_y1 + $edge_clear}] [expr {$die_y1 - $edge_clear}]]
-set south_vdd [list [expr {$die_y0 + $edge_clear}] [expr {$core_y0 - $inner_band}]]
-set north_vdd [list [expr {$core_y1 + $inner_band}] [expr {$die_y1 - $edge_clear}]]
+set south_vdd [list [expr {$die_y0 + $edge_clear}] [expr {min($core_y0 - $inner_band, $die_y0 + $edge_clear + $bus_width)}]]
+set north_vdd [list [expr {max($core_y1 + $inner_band, $die_y1 - $edge_clear - $bus_width)}] [expr {$die_y1 - $edge_clear}]]
 set vss_bottom [expr {$core_y0 - $inner_band + $strap_stop}]
 set vss_top [expr {$core_y1 + $inner_band - $strap_stop}]
 
@@ -67,7 +71,9 @@ set vss_top [expr {$core_y1 + $inner_band - $strap_stop}]
 set landing [dict create VDD {} VSS {}]
 foreach band [list $south_vss $north_vss] {
   lassign $band y0 y1
-  dict lappend landing VSS [draw VSS $topmetal1 [expr {$die_x0 + $edge_clear}] $y0 [expr {$die_x1 - $edge_clear}] $y1]
+  foreach {low high} [list $y0 [expr {min($y1, $y0 + $bus_width)}] [expr {max($y0, $y1 - $bus_width)}] $y1] {
+    dict lappend landing VSS [draw VSS $topmetal1 [expr {$die_x0 + $edge_clear}] $low [expr {$die_x1 - $edge_clear}] $high]
+  }
 }
 
 # VSS pads in gaps of the VDD bus, reaching up to their strap.
