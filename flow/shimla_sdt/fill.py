@@ -21,12 +21,14 @@ METALS = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30
 # the kit's 25% (M2Fil.h).
 METAL_SHAPES = [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)]
 METAL_FILL_SPACE = 0.45
+FILL_ROUNDS = 4
 ACTIV_SQUARE = (3.4, 1.6)
 
-# Clearances in um: fill to drawn metal (MFil.c), to TRANS (MFil.d), to a
-# block's outline and to the die's edge.
-METAL_SPACE = 0.42
-METAL_TRANS_SPACE = 1.0
+# Clearances in um, a little over the rules where they bind: fill to drawn
+# metal (MFil.c 0.42), to TRANS (MFil.d), to a block's outline and to the
+# die's edge.
+METAL_SPACE = 0.45
+METAL_TRANS_SPACE = 1.1
 METAL_BLOCK_SPACE = 1.0
 METAL_EDGE = 1.0
 ACTIV_CELL_SPACE = 1.5
@@ -94,25 +96,38 @@ def shape_cell(name, number, width, height):
 
 
 def fill(free, number, shapes, label):
-    """Fills free with shapes of each size in turn, flattened into the top cell."""
+    """Fills free with shapes of each size in turn, flattened into the top cell.
+
+    Each footprint carries half the spacing round its shape, and no two
+    footprints overlap, so free must already be cut back by the other half.
+    """
     target = layout.layer(number, FILLER)
     count = 0
     area = 0
     for width, height, space in shapes:
         cell = shape_cell(f"fill_{label}_{width:g}_{height:g}", number, width, height)
+        half = units(space / 2.0)
         box = pya.Box(0, 0, units(width), units(height))
-        top_cell.fill_region(free, cell.cell_index(), box, pya.Vector(units(width + space), 0),
-                             pya.Vector(0, units(height + space)), None)
-        placed = pya.Region()
-        for instance in list(top_cell.each_inst()):
-            if instance.cell_index == cell.cell_index():
-                placed.insert(box.transformed(instance.trans))
-                instance.delete()
+        footprint = box.enlarged(half, half)
+
+        # The parts left over take the same shape again on grids of their own.
+        for attempt in range(FILL_ROUNDS):
+            left = pya.Region()
+            unfilled = pya.Region()
+            top_cell.fill_region(free, cell.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                                 pya.Vector(0, footprint.height()), None, left, pya.Vector(0, 0), unfilled)
+            placed = pya.Region()
+            for instance in list(top_cell.each_inst()):
+                if instance.cell_index == cell.cell_index():
+                    placed.insert(box.transformed(instance.trans))
+                    instance.delete()
+            top_cell.shapes(target).insert(placed)
+            count += placed.count()
+            area += placed.area()
+            free = left + unfilled
+            if placed.is_empty():
+                break
         layout.delete_cell(cell.cell_index())
-        top_cell.shapes(target).insert(placed)
-        count += placed.count()
-        area += placed.area()
-        free = free - placed.sized(units(space))
     return count, area * dbu * dbu
 
 
@@ -121,17 +136,20 @@ trans = drawn(TRANS)
 no_metal_fill = drawn(NO_METAL_FILL)
 
 # METAL1 TO METAL5
+inset = METAL_FILL_SPACE / 2.0
 for name, (number, direction) in METALS.items():
-    keep_out = drawn(number).sized(units(METAL_SPACE)) + trans.sized(units(METAL_TRANS_SPACE)) \
-        + no_metal_fill + blocks.sized(units(METAL_BLOCK_SPACE))
-    free = die.sized(-units(METAL_EDGE)) - keep_out
+    keep_out = drawn(number).sized(units(METAL_SPACE - inset)) + trans.sized(units(METAL_TRANS_SPACE - inset)) \
+        + no_metal_fill + blocks.sized(units(METAL_BLOCK_SPACE - inset))
+    free = die.sized(-units(METAL_EDGE - inset)) - keep_out
     shapes = [(width, height, METAL_FILL_SPACE) if direction == "vertical" else (height, width, METAL_FILL_SPACE)
               for width, height in METAL_SHAPES]
     report.append((name,) + fill(free, number, shapes, name))
 
 # ACTIV
-free = die.sized(-units(ACTIV_EDGE)) - cells.sized(units(ACTIV_CELL_SPACE)) - trans.sized(units(1.0))
 size, space = ACTIV_SQUARE
+inset = space / 2.0
+free = die.sized(-units(ACTIV_EDGE - inset)) - cells.sized(units(ACTIV_CELL_SPACE - inset)) \
+    - trans.sized(units(1.0 - inset))
 report.append(("Activ",) + fill(free, ACTIV, [(size, size, space)], "Activ"))
 
 die_area = die.area() * dbu * dbu
