@@ -12,3 +12,7 @@ place-sdt_head,2026-12-22,69b8cef,placement,0.00,0.00,-0.24,0,,1104000,test_mode
 place-shimla_sdt,2026-12-22,69b8cef,placement,-0.61,-1.03,-0.61,0,,,raw rst_n into u_head0 u_head1 u_head3 through the partition's scan reset bypass
 route-shimla_sdt,2026-12-22,2037989,GDS,0.896,0.00,0.086,0,0,8780324,partitions merged; bsr_tdo buffered; sign-off timing groups pass on the routed top (views of sdt_head); flat timing worst setup +0.907 and hold +0.089 ns
 route-sdt_head,2026-12-22,2037989,GDS,0.992,0.00,0.043,0,,1137893,scan ports buffered; sign-off slack and electrical pass at all corners and modes; Metal2-5 and TopMetal2 fill in tiles; the whole sign-off run read an earlier fill pass and failed drc on Metal2, Metal3 and TopMetal2 density
+route-sdt_head-3829,2026-12-22,6c9221b+working tree,GDS,0.851,0.00,0.044,0,0,1146350,"core of 3,829 sites; fill on each polygon's own grid; whole sign-off run passes drc, lvs, ir, antenna and every timing group, mutants 25 of 30"
+route-sdt_head,2026-12-22,35ede28,GDS,0.858,0.00,0.034,0,0,1145826,"core of 3,860 sites, 51.9% after the tree; a diode beside each of 99 input pins; whole sign-off run SIGNOFF PASS with 26 of 30 mutants"
+route-shimla_sdt,2026-12-22,69d041e,GDS,0.960,0.00,0.094,0,34,9081531,"partitions of the frozen outline; router antenna check clean; whole sign-off run fails drc on fill spacing (MFil.b) and bus slits (Slt.c) only"
+route-shimla_sdt,2026-12-22,7b54c5f,GDS,0.990,0.00,0.083,0,0,9079588,"buses at most 28 um wide; fill footprints with half spacing; whole sign-off run SIGNOFF PASS; flat timing +0.843 / +0.034 ns"

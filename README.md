@@ -11,47 +11,70 @@ streams into one queue and carries the AHB-Lite register port, memory BIST for
 all 17 SRAMs and the JTAG TAP. The kit is IHP SG13G2 and the core clock is
 115 MHz at the slow corner.
 
-![sdt_head placed](doc/images/sdt_head_placed.png)
+![sdt_head routed](doc/images/sdt_head_routed.png)
 
-The partition as placed by the trial flow (1,800 x 1,198 um): the deficit SRAMs
-along the north edge, the density SRAM (south-west) and the zone SRAM
-(south-east) with their pins facing the logic band, pixel pins on the west
-edge and every other pin on the east edge.
+The routed partition (1,862.4 x 1,198.26 um): the deficit SRAMs along the
+north edge, the density SRAM (south-west) and the zone SRAM (south-east) with
+their pins facing the logic band, pixel pins on the west edge and every other
+pin on the east edge. The top stacks four copies in one column
+(`doc/images/shimla_sdt_routed.png`).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to a filled GDS, the
-partition with its LEF and its Liberty view of each corner, and the first
-whole sign-off run has been made on each level. RTL freeze is not declared
-yet: the partition's outline is still to be set at 52% after the tree (it is
-53.4% now). `signoff/pending` lists every open item with its figure.
+RTL freeze is declared on the RTL of commit b135cd1. The partition outline is
+fixed with it at 1,862.4 x 1,198.26 um, 51.9% after the tree (derived in
+`doc/plan.rst`, RTL freeze). Both levels are routed to a filled GDS, the
+partition with its LEF and its Liberty view of each corner.
+
+- `sdt_head` is **signed off**: its whole run (`signoff run --record`, commit
+  35ede28) ended SIGNOFF PASS.
+- `shimla_sdt` is **signed off**: its whole run (`signoff run --record`,
+  commit 7b54c5f), with the partition's run as its lvs and levels evidence,
+  ended SIGNOFF PASS.
+
+`signoff/pending` is empty: no item is open at either level.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Line period, worst head, workload | at most 1,088 cycles | 1,088 | bench run workload (`FIGURE line_cycles`) |
-| Bench runs | all pass | 12 of 12 pass, 24 s | `signoff run --only design,bench`, both levels |
-| Line and branch coverage | 90% | top 98.8% and 98.0%, partition 99.0% and 98.1% | `signoff run --only coverage` |
+| Bench runs | all pass | 12 of 12 of the top's bench, and the partition's bench | whole sign-off runs |
+| Line and branch coverage | 90% | top 98.8% and 98.0%, partition 99.0% and 98.0% | whole sign-off runs |
 | `TAPS` | 2 to 6, nearest 16,000 cells | 2 | first synthesis, `runs/first_synthesis.rst` |
-| `sdt_head` logic cells (first synthesis, `TAPS` 2) | planned 16,000, ceiling 32,000 | 27,951 | first synthesis |
-| `shimla_sdt` own logic cells | planned 13,000, ceiling 26,000 | 2,426 | `make synth-shimla_sdt` |
-| `sdt_head` placed, slow corner, WNS / TNS | WNS no worse than -0.43 ns | 0.00 / 0.00 ns | `make reports-sdt_head` (commit 69b8cef) |
-| `shimla_sdt` placed, slow corner, WNS / TNS | | -0.61 / -1.03 ns | `make reports-shimla_sdt` (commit 69b8cef) |
-| `sdt_head` routed, setup / hold slack, every mode and corner | at least 0 | +0.99 / +0.043 ns | whole sign-off run of `sdt_head` |
-| `shimla_sdt` routed, setup / hold slack | at least 0 | +0.896 / +0.086 ns | whole sign-off run of `shimla_sdt` |
-| Flat timing, both levels, worst setup / hold | at least 0 | +0.907 / +0.089 ns | `make flat-timing-top` |
-| `sdt_head` utilization after the tree with spares | 52% | 53.4% | `runs/head_route.rst` |
-| Scan chains | at most 400 flops | 18 chains of 360 or 361 in the partition; 76 at the top | `make check-dft` on the routed netlists |
-| Mutants caught, `sdt_head` | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `signoff run --only mutants` |
-| Mutants caught, `shimla_sdt` | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | `signoff run --only mutants` |
-| DRC | clean | partition: Metal2, Metal3 and TopMetal2 density short | whole sign-off run of `sdt_head` |
-| Antenna, top | clean | 1 net at ratio 697 | whole sign-off run of `shimla_sdt` |
+| `sdt_head` cells, synthesized netlist | planned 16,000, ceiling 32,000 | 31,333 | whole sign-off run of `sdt_head` |
+| `shimla_sdt` own cells, synthesized netlist | planned 13,000, ceiling 26,000 | 2,662 | whole sign-off run of `shimla_sdt` |
+| `sdt_head` routed, setup / hold slack, every mode and corner | at least 0 | +0.858 / +0.034 ns | whole sign-off run of `sdt_head` |
+| `shimla_sdt` routed, setup / hold slack | at least 0 | +0.990 / +0.083 ns | whole sign-off run of `shimla_sdt` |
+| Flat timing, both levels, every mode, worst setup / hold | at least 0 | +0.843 / +0.034 ns | `make flat-timing-top` |
+| `sdt_head` utilization after the tree | 52% | 51.9% | `make check-layout-head` |
+| Scan chains | at most 400 flops | 18 of 360 or 361 in the partition, 76 at the top | `make check-dft` on the routed netlists |
+| Mutants caught, `sdt_head` | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | whole sign-off run of `sdt_head` |
+| Mutants caught, `shimla_sdt` | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | whole sign-off run of `shimla_sdt` |
+| Power, workload, typical corner | | partition 39.16 mW, top 161.5 mW (four heads) | whole sign-off runs |
+| Static IR drop | 0.8% a level | partition 0.025%, top 0.34% (VDD) | whole sign-off runs |
+| DRC and LVS | clean | partition clean, top clean | whole sign-off runs |
 
-Figures are from commit 2037989 and the sign-off configuration of the commit
-that carries this table. The whole run of `sdt_head` passed every check but
-drc (density), mutants and record. The whole run of `shimla_sdt` had not
-finished drc, ir and routing when the table was written; antenna and lvs
-(the partition is not yet signed off at its own level) are open.
-Records of each run are in `runs/`.
+Figures are from commit 35ede28 (the partition) and 7b54c5f (the top), with
+the layouts that `make final-sdt_head views-sdt_head gds-top` builds from
+them. `runs/` holds the table of runs and a record of each decisive one, and
+`runs/signoff.csv` the figures that the record check compares.
+
+Known weaknesses:
+
+- Mutant 3 of the partition (the front end's `first_beat` inverted) is caught
+  only by the partition's own bench (`make sim-sdt_head`), which the sign-off
+  counts as an extra bench. By the top's bench alone the partition reaches 25
+  of 30 (83.3%), under the 85% that a release asks for. Mutant 24 (two beats
+  a cycle never released) changes only the window's timing and no stimulus in
+  the supported range has told it apart.
+- The kit's stricter antenna deck, which counts a diode only where a lower
+  metal joins it, was started on an earlier GDS of the top and stopped
+  unfinished after an hour, so it has no result. The sign-off's antenna check
+  and the router's own check pass on both levels.
+- The partition's fill hands only the left-over parts of filled polygons to
+  each smaller shape, and drops the polygons that a larger shape did not fit
+  at all, so its Metal2 to Metal5 fill is lower than the top's method gives.
+  Its density passes the whole run's drc; the kit's density deck read
+  Metal2 at 42.3% on the 3,829-site layout.
 
 ## Layout of the repository
 
@@ -74,7 +97,7 @@ the step each one runs. `build/` holds every result.
 
 | Command | What it does |
 | --- | --- |
-| `make sim` | the testbench in the simulator |
+| `make sim`, `make sim-sdt_head` | the top's testbench and the partition's own bench in the simulator |
 | `make synth-sdt_head`, `make synth-shimla_sdt` | synthesis of each level |
 | `make first-synthesis` | `sdt_head` for every accepted `TAPS` |
 | `make place-sdt_head`, `make place-shimla_sdt` | floorplan, scan and placement |
@@ -82,11 +105,11 @@ the step each one runs. `build/` holds every result.
 | `make eq-sdt_head` | equivalence of the synthesized partition with the RTL |
 | `make ci` | everything CI runs |
 | `make final-sdt_head`, `make views-sdt_head`, `make gds-top` | each level to its filled GDS, and the partition's views |
-| `make check-layout-top`, `make flat-timing-top`, `make check-dft` | the layout checks, flat timing, and the scan, four-state and BIST simulations |
+| `make check-layout-top`, `make check-layout-head`, `make flat-timing-top`, `make check-dft` | the layout checks (outline and utilization, decap, spares, skew and insertion), flat timing, and the scan, four-state and BIST simulations |
 | `make signoff` | every level through the flow, the own checks and the sign-off command (outside CI) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). It runs, for
-both levels, `signoff run --only lock,design,bench,mutants`, then places
+both levels, `signoff run --only lock,design,bench,mutants,coverage`, then places
 `sdt_head`, proves the placed netlist equal to the RTL, runs the floorplan
 check (and shows it failing on `tests/cases/floorplan_bad_sdt_head.def`), and
 runs `signoff run --early` on every level.
