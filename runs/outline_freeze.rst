@@ -88,4 +88,5 @@ What was not run
 
 - The kit's density deck on the 3,860-site layout, other than through the
   whole sign-off run.
-- The strict antenna deck that the kit's notes describe, on the top's GDS.
+- The stricter antenna deck on the top's GDS (see the record of the top's
+  whole sign-off runs).

@@ -66,5 +66,13 @@ What was not run
 
 - The kit's density deck alone on the second run's GDS; the whole run's drc
   read the density rules.
-- The stricter antenna deck of the kit's notes: started on the first run's
-  GDS, it had not passed its rule Ant.i after an hour and was stopped.
+- The stricter antenna deck on the first run's GDS: it
+  had not passed its rule Ant.i after an hour and was stopped.
+
+Stricter antenna deck
+---------------------
+
+On the second run's GDS, a copy of the kit's antenna deck in which a diode
+counts only where a lower metal joins it (made at run time outside the
+repository) ran in 25 minutes and wrote its 31 rules with no
+marker. The sign-off's antenna check reads the same GDS as clean.

@@ -52,6 +52,7 @@ partition with its LEF and its Liberty view of each corner.
 | Power, workload, typical corner | | partition 39.16 mW, top 161.5 mW (four heads) | whole sign-off runs |
 | Static IR drop | 0.8% a level | partition 0.025%, top 0.34% (VDD) | whole sign-off runs |
 | DRC and LVS | clean | partition clean, top clean | whole sign-off runs |
+| Antenna | clean | both levels clean; the kit's deck with diodes counted only where a lower metal joins them finds no marker in the top's GDS | whole sign-off runs; `runs/top_signoff.rst` |
 
 Figures are from commit 35ede28 (the partition) and 7b54c5f (the top), with
 the layouts that `make final-sdt_head views-sdt_head gds-top` builds from
@@ -66,10 +67,6 @@ Known weaknesses:
   of 30 (83.3%), under the 85% that a release asks for. Mutant 24 (two beats
   a cycle never released) changes only the window's timing and no stimulus in
   the supported range has told it apart.
-- The kit's stricter antenna deck, which counts a diode only where a lower
-  metal joins it, was started on an earlier GDS of the top and stopped
-  unfinished after an hour, so it has no result. The sign-off's antenna check
-  and the router's own check pass on both levels.
 - The partition's fill hands only the left-over parts of filled polygons to
   each smaller shape, and drops the polygons that a larger shape did not fit
   at all, so its Metal2 to Metal5 fill is lower than the top's method gives.
