@@ -76,3 +76,18 @@ On the second run's GDS, a copy of the kit's antenna deck in which a diode
 counts only where a lower metal joins it (made at run time outside the
 repository) ran in 25 minutes and wrote its 31 rules with no
 marker. The sign-off's antenna check reads the same GDS as clean.
+
+Rebuild from a clean copy
+-------------------------
+
+``make signoff`` in a clean clone of 4b49d4d, with an empty build folder,
+took 73 minutes: both levels to their filled GDS, the partition's views, the
+project's own layout, scan, four-state, BIST and flat timing checks with their
+bad cases, and a whole sign-off run of each level::
+
+    SIGNOFF PASS sdt_head: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimla_sdt: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  record       16 of 16 items passed, 0 s
+
+The record checks held every figure within 2% of ``runs/signoff.csv``. The
+lock check read N/A there, since no lock stood beside the clone.

@@ -56,8 +56,11 @@ partition with its LEF and its Liberty view of each corner.
 
 Figures are from commit 35ede28 (the partition) and 7b54c5f (the top), with
 the layouts that `make final-sdt_head views-sdt_head gds-top` builds from
-them. `runs/` holds the table of runs and a record of each decisive one, and
-`runs/signoff.csv` the figures that the record check compares.
+them. `make signoff` in a clean clone of commit 4b49d4d rebuilt both levels
+from the sources in 73 minutes, and both whole runs there ended SIGNOFF PASS,
+their record checks within 2% of `runs/signoff.csv` (the lock check had no
+lock beside that clone and read N/A). `runs/` holds the table of runs and a
+record of each decisive one.
 
 Known weaknesses:
 
