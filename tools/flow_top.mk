@@ -152,13 +152,6 @@ route-top: $(top_stages)/5_route
 final-top: $(top_stages)/6_final
 gds-top: $(top_routed)/$(TOP).gds
 
-# README PICTURE
-# A small copy of the routed top, without the supply grid.
-doc/images/$(TOP)_routed.png: $(top_routed)/$(TOP).gds flow/sdt_head/picture.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(call top_run,flow/sdt_head/picture.tcl,routed_picture) \
-	  OPENROAD_EXE=$(LAYOUT_VIEWER) PICTURE_DEF=$(CURDIR)/$(top_routed)/$(TOP).def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=8
-
 # STAGE TIMING
 # One corner a session, at the slow and the fast corner, against the flow's
 # constraints: make timing-top TOP_STAGE=5_1_grt, for instance.
