@@ -7,8 +7,8 @@ synth = "build/shimla_sdt/synth/shimla_sdt.v"
 def = "build/shimla_sdt/routed/shimla_sdt.def"
 gds = "build/shimla_sdt/routed/shimla_sdt.gds"
 
-# The whole die holds 77,000 cells with the partitions, so the decks run
-# without the extra rules, as at a release.
+# The whole die holds about 160,000 cells as placed, partitions included
+# (make unit-sizes), so the decks run without the extra rules, as at a release.
 [decks]
 extra_rules = false
 
