@@ -727,3 +727,74 @@ Test
 In ``shift`` and ``capture`` every reset synchronizer passes its port
 straight through, the TAP is in Test-Logic-Reset, the SRAM wrappers hold
 ``*_BIST_EN`` at 0, and ``*_MEN`` is 0 while ``scan_en`` is 1.
+
+Revision 2
+----------
+
+Revision 2 (release 1.1) is a metal-only change of the top level. The
+partitions are those of revision 1. Everything above holds for revision 2
+except what this section changes.
+
+Identification
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - CHIP_ID (byte address 0x0000)
+     - 0x5344_5401
+     - 0x5344_5402
+   * - TAP IDCODE
+     - 0x105D_7001
+     - 0x205D_7001 (version field ``[31:28]`` = 2)
+
+QUEUE_FULL
+~~~~~~~~~~
+
+GLOBAL_STATUS bit 9 is QUEUE_FULL, a sticky back-pressure flag. A held bit is
+set at the end of every ``clk`` cycle in which the queue SRAM holds 256
+events, and the register reads the held bit OR (queue level = 256). A read
+in the first cycle in which the queue holds 256 therefore returns 1, although
+the held bit is set only at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - Effect on QUEUE_FULL
+   * - read of GLOBAL_STATUS
+     - none; polling never clears it
+   * - write to GLOBAL_STATUS with bit 9 = 1
+     - clears the held bit, unless the queue holds 256 in the cycle of the
+       clear, in which case the bit stays set
+   * - write to GLOBAL_STATUS with bit 9 = 0
+     - none
+   * - ``rst_n``
+     - clears the held bit
+   * - ``hresetn``, ``trst_n``
+     - none
+
+A write to GLOBAL_STATUS gets OKAY and changes nothing but the held bit.
+Every other global write still gets ERROR, as do global addresses outside
+0x0000 to 0x0008. The read data returned with the write's response is of no
+meaning.
+
+The held bit changes only on the core side of the register port, when the
+core takes the write from the ``clk`` synchronizer. A clearing write that the
+core side has taken is carried out even when ``hresetn`` then cuts off the
+transfer on the AHB side: the bit is cleared as the table says, and the
+response is lost. A write that ``hresetn`` cuts off before the core side has
+taken it changes nothing. Software that resets the bus in the middle of a
+clear reads GLOBAL_STATUS again to learn the outcome.
+
+While ``test_mode`` is 1 the held bit is kept clear, so GLOBAL_STATUS bit 9
+then reads (queue level = 256).
+
+QUEUE_FULL reports back-pressure only. The queue fills only while
+``evt_ready`` is held low for long enough. With ``evt_ready`` high the queue
+is bypassed, and heads can still drop events at their FIFOs (for example two
+heads raising wide bands at once) while QUEUE_FULL stays 0. DROP_COUNT alone
+reports lost events.
