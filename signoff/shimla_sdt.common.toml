@@ -1,0 +1,172 @@
+# The whole die holds about 160,000 cells as placed, partitions included
+# (make unit-sizes), so the decks run without the extra rules, as at a release.
+[decks]
+extra_rules = false
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/shimla_sdt/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shimla_sdt/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/shimla_sdt/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/shimla_sdt/mbist.sdc"]
+
+# PORTS
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix*"
+modes = ["shift"]
+input_ns = [0.0, 5.65]
+output_ns = [0.0, 5.65]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "bsr_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdo*"
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The partition's timing views are the top's own, written from its database
+# with test_mode held at 0.
+[[macro]]
+name = "sdt_head"
+lef = "build/sdt_head/views/sdt_head.lef"
+gds = "build/sdt_head/final/sdt_head.gds"
+lib = { slow = "build/shimla_sdt/views/sdt_head_slow.lib", typical = "build/shimla_sdt/views/sdt_head_typ.lib", fast = "build/shimla_sdt/views/sdt_head_fast.lib" }
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite port serves every transfer as a single one, so SEQ counts as NONSEQ, and no access means anything else by its protection"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_head*.rst_n"]
+modes = ["func", "mbist"]
+reason = "each partition releases rst_n through its own two-stage synchronizer on clk, which the partition's own crossings check holds"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_head*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "scan data moves only in shift mode; with scan_en low each chain's first flop takes its functional input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset synchronizer passes its port straight to the registers, and the tester changes it only between clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.request"]
+reason = "AHB request level from hclk into the core's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.acknowledge", "u_ahb_port.busy", "u_clk_reset.stage2"]
+reason = "acknowledge, busy and the core's reset state, from clk into synchronizers on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.held_addr", "u_ahb_port.held_write", "u_ahb_port.held_wdata"]
+reason = "address and data held on hclk while the request is high, taken on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.response_error", "u_ahb_port.response_rdata"]
+reason = "response held on clk while acknowledge is high, taken on hclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+reason = "BIST start request level from tck into the BIST controller's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.request_seen", "u_mbist.busy", "u_mbist.done", "u_mbist.refused"]
+reason = "BIST acknowledge and status levels from clk into the TAP's synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass", "u_mbist.fail"]
+reason = "BIST result held on clk while done is high, taken on tck only after the synchronized done"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after the floorplan, so the RTL ties their outputs low and reads no scan_in there"
