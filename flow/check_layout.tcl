@@ -113,6 +113,18 @@ verdict [expr {$gaps > 0 && $bare eq {}}] \
 
 # SPARE GROUPS
 # Cells named spare_N_ROLE form group N, tied off but for the flop's clock.
+# After a metal-only change CHECK_SPARES_USED names a script that lists the
+# spares taken up (eco_spares). Those must be wired into logic, and a group
+# counts only while its other cells still hold a flop, a buffer and a gate.
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  namespace eval eco {
+    foreach script $::env(CHECK_SPARES_USED) {
+      source $script
+    }
+  }
+  set used $eco::eco_spares
+}
 set groups [dict create]
 set cell_area 0.0
 set spare_area 0.0
@@ -127,53 +139,86 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
     dict lappend groups $group $inst
-    set spare_area [expr {$spare_area + $area}]
+    if {[$inst getName] ni $used} {
+      set spare_area [expr {$spare_area + $area}]
+    } elseif {[string match sg13g2_*df* $name]} {
+      lappend flops $inst
+    }
   } elseif {[string match sg13g2_*df* $name]} {
     lappend flops $inst
   }
 }
+
+proc tied_off {iterm} {
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    return 1
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set untied {}
+set still_tied {}
 set centres {}
 dict for {group members} $groups {
   set kinds {}
   set xs {}
   set ys {}
+  set taken 0
   foreach inst $members {
+    set inputs {}
+    set wired 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend inputs $iterm
+        if {![tied_off $iterm]} {
+          set wired 1
+        }
+      }
+    }
+    if {[$inst getName] in $used} {
+      incr taken
+      if {!$wired} {
+        lappend still_tied [$inst getName]
+      }
+      continue
+    }
     lassign [centre $inst] x y
     lappend xs $x
     lappend ys $y
     set master [[$inst getMaster] getName]
-    lappend kinds [expr {[string match *df* $master] ? "flop" : [string match *buf* $master] ? "buffer" : "gate"}]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set tied 0
-      if {$net ne "NULL"} {
-        foreach pin [$net getITerms] {
-          if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
-            set tied 1
-          }
-        }
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          set tied 1
-        }
-      }
-      if {!$tied} {
+    lappend kinds [expr {[string match *df* $master] ? "flop" : [string match *buf* $master] ? "buffer" \
+      : [string match sg13g2_tie* $master] ? "tie" : "gate"}]
+    foreach iterm $inputs {
+      if {![tied_off $iterm]} {
         lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
-  verdict [expr {"flop" in $kinds && "buffer" in $kinds && "gate" in $kinds}] \
-    "spare group $group holds [llength $members] cells: flops, buffers and gates"
+  set complete [expr {"flop" in $kinds && "buffer" in $kinds && "gate" in $kinds}]
+  if {$taken > 0 && !$complete} {
+    puts "--    spare group $group is used up: $taken of [llength $members] cells taken"
+    continue
+  }
+  verdict $complete "spare group $group holds [llength $members] cells: flops, buffers and gates[expr {$taken > 0 ? ", $taken taken" : ""}]"
   lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 verdict [expr {$untied eq {}}] "spare inputs not tied off: [expr {$untied eq {} ? {none} : [lrange $untied 0 4]}]"
+if {$used ne {}} {
+  verdict [expr {$still_tied eq {}}] "spares listed as used but still tied off: [expr {$still_tied eq {} ? {none} : [lrange $still_tied 0 4]}]"
+}
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 lassign $spare_share low high
 verdict [expr {$share >= $low && $share <= $high}] \
-  [format "%d spare groups take %.2f%% of the cell area, target %s to %s%%" [dict size $groups] $share $low $high]
+  [format "%d spare groups take %.2f%% of the cell area, target %s to %s%%" [llength $centres] $share $low $high]
 set far {}
 set farthest 0.0
 foreach flop $flops {

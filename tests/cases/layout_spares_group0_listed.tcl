@@ -1,0 +1,1 @@
+lappend eco_spares spare_0_inverter
