@@ -2,10 +2,12 @@
 # Each corner writes both levels' delays from their final databases, one
 # layout session a level, and runs the BIST and TAP bench on the netlists
 # written from the same databases. The databases are copied first and no
-# layout target is asked for, as in the checks of check-dft.
+# layout target is asked for, as in the checks of check-dft, whose bench
+# folder (DFT_BENCH) they share.
 SDF_HEAD_ODB ?= $(call layout_results,sdt_head)/6_final.odb
 SDF_TOP_ODB ?= $(call layout_results,shimla_sdt)/6_final.odb
 SDF_VIEWS ?= $(TOP_VIEWS)
+SDF_WORK ?= build/sdf
 SDF_HEAD_INSTANCES := u_head0 u_head1 u_head2 u_head3
 SDF_THREADS ?= 4
 SDF_TIMEOUT_S ?= 600
@@ -39,7 +41,7 @@ sdf_layout = rm -rf $(2); \
 # state unknown. Only exit 0 with the bench's PASS line and no violation
 # passes.
 sdf_simulate = name=$(notdir $(1)); \
-  printf '%s\n' $(3) $(1)/shimla_sdt.v $(1)/sdt_head.v tb/checks/bist_tap_tb.sv > $(1)/files.f; \
+  printf '%s\n' $(3) $(1)/shimla_sdt.v $(1)/sdt_head.v $(DFT_BENCH)/bist_tap_tb.sv > $(1)/files.f; \
   annotations="-sdf $(sdf_triple_$(2)):bist_tap_tb.dut=$(1)/shimla_sdt.sdf"; \
   for instance in $(SDF_HEAD_INSTANCES); do \
     annotations="$$annotations -sdf $(sdf_triple_$(2)):bist_tap_tb.dut.$$instance=$(1)/sdt_head.sdf"; \
@@ -62,18 +64,18 @@ sdf_simulate = name=$(notdir $(1)); \
 check-bist-sdf: $(addprefix check-bist-sdf-,$(SDF_CORNERS))
 
 $(addprefix check-bist-sdf-,$(SDF_CORNERS)): check-bist-sdf-%:
-	@$(call sdf_layout,$*,build/sdf/$*)
-	@$(call sdf_simulate,build/sdf/$*,$*,$(dft_models))
+	@$(call sdf_layout,$*,$(SDF_WORK)/$*)
+	@$(call sdf_simulate,$(SDF_WORK)/$*,$*,$(dft_models))
 
 # The check has to fail at the slow corner with the queue SRAM's read arcs
 # set to 20 ns, above two clock periods, and name memory 16 alone.
 check-bist-sdf-bad:
-	@$(call sdf_layout,slow,build/sdf/bad)
-	@sed -f tests/cases/sdf_queue_read_late.sed build/sdf/bad/shimla_sdt.sdf > build/sdf/bad/late.sdf
-	@test "$$(grep -c '(IOPATH [AB_IST]*CLK A_DOUT\[[0-9]*\] (20.000' build/sdf/bad/late.sdf)" -eq 96
-	@mv build/sdf/bad/late.sdf build/sdf/bad/shimla_sdt.sdf
-	@if ($(call sdf_simulate,build/sdf/bad,slow,$(dft_models))); then \
+	@$(call sdf_layout,slow,$(SDF_WORK)/bad)
+	@sed -f tests/cases/sdf_queue_read_late.sed $(SDF_WORK)/bad/shimla_sdt.sdf > $(SDF_WORK)/bad/late.sdf
+	@test "$$(grep -c '(IOPATH [AB_IST]*CLK A_DOUT\[[0-9]*\] (20.000' $(SDF_WORK)/bad/late.sdf)" -eq 96
+	@mv $(SDF_WORK)/bad/late.sdf $(SDF_WORK)/bad/shimla_sdt.sdf
+	@if ($(call sdf_simulate,$(SDF_WORK)/bad,slow,$(dft_models))); then \
 	  echo "the timed BIST check passed a memory read later than the clock"; false; fi
-	@grep -q "BIST FAIL memory 16 (queue) fail bit is 1" build/sdf/bad/sim.log
-	@test "$$(grep -c 'fail bit is' build/sdf/bad/sim.log)" -eq 1
+	@grep -q "BIST FAIL memory 16 (queue) fail bit is 1" $(SDF_WORK)/bad/sim.log
+	@test "$$(grep -c 'fail bit is' $(SDF_WORK)/bad/sim.log)" -eq 1
 	@echo "check-bist-sdf-bad: memory 16 failed alone, as it must"
