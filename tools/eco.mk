@@ -105,3 +105,22 @@ check-layout-eco-bad: $(ECO_RESULTS)/6_final.def
 	$(call bad_check,$(eco_check_layout) CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_group0_taken.tcl \
 	  CHECK_SPARES_USED="$(CURDIR)/eco/$(ECO)/connections.tcl $(CURDIR)/tests/cases/layout_spares_group0_listed.tcl",\
 	  $(ECO_DIR)/check_bad/group0.log,[0-9]+ of [0-9]+ flops further than 150 um)
+
+# FLAT TIMING
+# The ECO's top with the 1.0 partitions, every mode at the slow and the fast
+# corner: from the ECO's own sign-off run once it has one, else from the
+# flow's results.
+ECO_SIGNOFF = build/signoff/$(ECO_TOP)-$(ECO)
+flat_top_netlist_eco_signoff = $(CURDIR)/$(ECO_SIGNOFF)/layout/final.v
+flat_top_spef_eco_signoff = $(CURDIR)/$(ECO_SIGNOFF)/parasitics/$(view_cells_$(1)).spef
+flat_head_netlist_eco_signoff = $(flat_head_netlist_signoff)
+flat_head_spef_eco_signoff = $(call flat_head_spef_signoff,$(1))
+flat_top_netlist_eco_flow = $(CURDIR)/$(ECO_RESULTS)/6_final.v
+flat_top_spef_eco_flow = $(CURDIR)/$(ECO_RESULTS)/6_final.spef
+flat_head_netlist_eco_flow = $(flat_head_netlist_flow)
+flat_head_spef_eco_flow = $(call flat_head_spef_flow,$(1))
+eco_flat_source = $(if $(and $(wildcard $(ECO_SIGNOFF)/layout/final.v),$(flat_signed)),eco_signoff,eco_flow)
+
+.PHONY: flat-timing-eco
+flat-timing-eco: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory flat-timing-top FLAT_SOURCE=$(eco_flat_source) FLAT_DIR=$(ECO_DIR)/flat

@@ -201,6 +201,7 @@ flat_top_netlist_signoff = $(CURDIR)/build/signoff/$(TOP)/layout/final.v
 flat_top_spef_signoff = $(CURDIR)/build/signoff/$(TOP)/parasitics/$(view_cells_$(1)).spef
 flat_head_netlist_signoff = $(CURDIR)/build/signoff/sdt_head/layout/final.v
 flat_head_spef_signoff = $(CURDIR)/build/signoff/sdt_head/parasitics/$(view_cells_$(1)).spef
+FLAT_DIR ?= build/$(TOP)/flat
 
 define flat_corner
 flat_$(1) = for mode in $$(FLAT_MODES); do \
@@ -208,17 +209,17 @@ flat_$(1) = for mode in $$(FLAT_MODES); do \
 	    FLAT_LIBS="$$(call view_libs,$(1)) $$(call flat_queue,$(1))" \
 	    FLAT_TOP_NETLIST=$$(flat_top_netlist_$$(FLAT_SOURCE)) FLAT_HEAD_NETLIST=$$(flat_head_netlist_$$(FLAT_SOURCE)) \
 	    FLAT_TOP_SPEF=$$(call flat_top_spef_$$(FLAT_SOURCE),$(1)) FLAT_HEAD_SPEF=$$(call flat_head_spef_$$(FLAT_SOURCE),$(1)) \
-	    FLAT_REPORT=$$(CURDIR)/build/$$(TOP)/flat/$$$${mode}_$(1).rpt > /dev/null || exit 1; \
+	    FLAT_REPORT=$$(CURDIR)/$$(FLAT_DIR)/$$$${mode}_$(1).rpt > /dev/null || exit 1; \
 	done
 endef
 $(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
 
 .PHONY: flat-timing-top
 flat-timing-top: $(top_stages)/6_final $(TOP_VIEWS)/sdt_head_slow.lib $(TOP_VIEWS)/sdt_head_fast.lib
-	mkdir -p build/$(TOP)/flat
+	mkdir -p $(FLAT_DIR)
 	$(flat_slow)
 	$(flat_fast)
-	@for report in build/$(TOP)/flat/*.rpt; do \
+	@for report in $(FLAT_DIR)/*.rpt; do \
 	  printf '%-28s %s\n' $$(basename $$report .rpt) "$$(grep -m4 -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; done
 
 # BAD LAYOUTS
