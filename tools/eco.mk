@@ -59,9 +59,11 @@ ECO_LOGS = build/$(ECO_TOP)/flow/logs/ihp-sg13g2/$(ECO_TOP)/$(ECO)
 ECO_ROUTED = $(ECO_DIR)/routed
 eco_flow = $(call layout_flow,$(ECO_TOP)) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO)
 
-$(ECO_DIR)/layout.sha256: FORCE
+# From a clean checkout this builds the 1.0 layouts first: the top's filled
+# GDS needs its final database and the partition's GDS.
+$(ECO_DIR)/layout.sha256: build/$(ECO_TOP)/routed/$(ECO_TOP).gds FORCE
 	@scripts/stamp $@ $(eco_base)/6_final.odb $(eco_base)/6_final.sdc eco/$(ECO)/layout.tcl eco/$(ECO)/connections.tcl \
-		flow/$(ECO_TOP)/config.mk tools/eco.mk -- $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
+		flow/$(ECO_TOP)/config.mk -- $(shell $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/layout.sha256
 	mkdir -p $(ECO_RESULTS)
