@@ -126,3 +126,12 @@ eco_flat_source = $(if $(and $(wildcard $(ECO_SIGNOFF)/layout/final.v),$(flat_si
 .PHONY: flat-timing-eco
 flat-timing-eco: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flat-timing-top FLAT_SOURCE=$(eco_flat_source) FLAT_DIR=$(ECO_DIR)/flat
+
+# PICTURE
+# The east column from the TAP to spare group 2, where every changed net lies:
+# the ECO's wires against the 1.0 top's, and the cells taken up.
+doc/images/shimla_sdt_rev2_routed.png: $(ECO_ROUTED)/$(ECO_TOP).gds eco/$(ECO)/picture.py eco/$(ECO)/connections.tcl
+	mkdir -p $(@D)
+	klayout -b -r eco/$(ECO)/picture.py -rd before=build/$(ECO_TOP)/routed/$(ECO_TOP).gds -rd after=$< \
+	  -rd top=$(ECO_TOP) -rd def_file=$(ECO_ROUTED)/$(ECO_TOP).def -rd connections=eco/$(ECO)/connections.tcl \
+	  -rd window="1950 2350 2200 3250" -rd output=$@ -rd width_px=420 -rd height_px=1512
