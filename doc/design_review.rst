@@ -3,7 +3,9 @@ Shimla-SDT design review
 
 The plan was reviewed before design work by working concrete cases through
 it. R1 to R15 are the findings of that review. R16 to R20 were found later, in
-a further reading of the plan. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
+a further reading of the plan. E1 to E5 are the findings of a review of the
+revision 2 change request (a metal-only ECO of the top), made before its
+mapping onto the spares; they are in the second table. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
 at the ports, in the interface specification (Shimla-SDT interface). No
 requirement was eased.
 
@@ -215,3 +217,73 @@ of both levels; the README gives their figures and the runs that made them.
        series, so that it meets the start cycle and the cycles before it
        where its request is still pending, and checks both outcomes. The
        bench does not record which of these cycles each trial met.
+
+Revision 2 ECO
+--------------
+
+The bench runs named here are those of the revision 2 bench
+(``eco/rev2/tb.patch`` on the released bench), which pass on the patched RTL
+and on the ECO's netlist in the ECO's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - serious
+     - A QUEUE_FULL in GLOBAL_STATUS that clears on read is lost in normal
+       use: software that polls GLOBAL_STATUS for drained heads or BIST done
+       clears it before the code that looks for it reads it.
+     - Only an explicit action clears the bit: a write of 1 to bit 9 of
+       GLOBAL_STATUS. The port serves that global write alone; every other
+       global write still gets ERROR.
+     - bench run merge: polls and writes with bit 9 = 0 leave the bit set, a
+       clear while the queue is full leaves it set, a clear with room clears
+       it; bench run regs: OKAY for a GLOBAL_STATUS write, ERROR for the other
+       global words
+   * - E2
+     - serious
+     - The cheapest mapping takes four nor gates from four groups 80 to 360 um
+       from the host path; the top's own check then fails on untied spare
+       inputs, and 354 of 628 flops lose their group within 150 um.
+     - A group counts while its unused cells still hold a tied flop, buffer
+       and gate, and the cells are taken so that every flop keeps such a group
+       within 150 um: group 8, whose flops all have another group, gives its
+       flop and three gates, and five groups give two gates each. The layout
+       check reads the list of used spares, with a bad case.
+     - ``make check-layout-eco`` (10 groups, 0.99%, farthest flop 143.4 um)
+       and ``make check-layout-eco-bad`` (fails without the list, and with
+       group 0's last gate taken); the ECO's sign-off run
+   * - E3
+     - minor
+     - The spare flop, reset only by the core reset, runs free during shift
+       and is off every chain, so capture reads an unknown into the read
+       data.
+     - The flop is held in reset while ``test_mode`` is 1 (its reset is the
+       core reset AND NOT ``test_mode``), as the TAP's flops off the chains
+       are.
+     - ``make check-dft-eco``: the capture check from power-up in test mode
+       reads all 34 response flops known, the scan shift and four-state
+       checks pass on the ECO's netlist; ``make check-dft-eco-bad`` fails on
+       ``rsp_rdata[9]`` with the flop's reset tied high
+   * - E4
+     - minor
+     - A read in the cycle in which the queue first holds 256 shows level 256
+       with QUEUE_FULL 0, because the flop sets one cycle later.
+     - The bit reads as the held bit OR (queue level = 256).
+     - bench run merge: back-to-back reads during the first fill, and reads
+       swept one ``hclk`` cycle at a time across the arrival that fills the
+       queue; a sweep is not certain to meet the exact cycle
+   * - E5
+     - minor
+     - With ``evt_ready`` high the queue is bypassed, and two heads raising
+       wide bands drop events at their FIFOs while QUEUE_FULL stays 0.
+     - The specification says that QUEUE_FULL reports back-pressure only and
+       that DROP_COUNT alone reports lost events.
+     - interface specification, section Revision 2; bench run merge: drops
+       with ``evt_ready`` high and QUEUE_FULL at 0
