@@ -1,27 +1,28 @@
 {
   "top": "shimla_sdt",
   "files": [
-    "build/eco/rev2/src/rtl/sdt_pkg.sv",
-    "build/eco/rev2/src/rtl/sdt_coef_pkg.sv",
-    "build/eco/rev2/src/rtl/sdt_sync.sv",
-    "build/eco/rev2/src/rtl/sdt_reset_sync.sv",
-    "build/eco/rev2/src/rtl/sdt_clock_gate.sv",
-    "build/eco/rev2/src/rtl/sdt_sram_1p.sv",
-    "build/eco/rev2/src/rtl/sdt_sram_2p.sv",
-    "build/eco/rev2/src/rtl/sdt_pixel_in.sv",
-    "build/eco/rev2/src/rtl/sdt_front_end.sv",
-    "build/eco/rev2/src/rtl/sdt_comb_finder.sv",
-    "build/eco/rev2/src/rtl/sdt_zone_tracker.sv",
-    "build/eco/rev2/src/rtl/sdt_residual_window.sv",
-    "build/eco/rev2/src/rtl/sdt_resampler.sv",
-    "build/eco/rev2/src/rtl/sdt_deficit_integrator.sv",
-    "build/eco/rev2/src/rtl/sdt_event_out.sv",
-    "build/eco/rev2/src/rtl/sdt_head_regs.sv",
-    "build/eco/rev2/src/rtl/sdt_head.sv",
+    "rtl/sdt_pkg.sv",
+    "rtl/sdt_coef_pkg.sv",
+    "build/eco/rev2/src/rtl/sdt_rev_pkg.sv",
+    "rtl/sdt_sync.sv",
+    "rtl/sdt_reset_sync.sv",
+    "rtl/sdt_clock_gate.sv",
+    "rtl/sdt_sram_1p.sv",
+    "rtl/sdt_sram_2p.sv",
+    "rtl/sdt_pixel_in.sv",
+    "rtl/sdt_front_end.sv",
+    "rtl/sdt_comb_finder.sv",
+    "rtl/sdt_zone_tracker.sv",
+    "rtl/sdt_residual_window.sv",
+    "rtl/sdt_resampler.sv",
+    "rtl/sdt_deficit_integrator.sv",
+    "rtl/sdt_event_out.sv",
+    "rtl/sdt_head_regs.sv",
+    "rtl/sdt_head.sv",
     "build/eco/rev2/src/rtl/sdt_ahb_port.sv",
     "build/eco/rev2/src/rtl/sdt_host_fanout.sv",
-    "build/eco/rev2/src/rtl/sdt_event_merge.sv",
-    "build/eco/rev2/src/rtl/sdt_mbist.sv",
+    "rtl/sdt_event_merge.sv",
+    "rtl/sdt_mbist.sv",
     "build/eco/rev2/src/rtl/sdt_tap.sv",
     "build/eco/rev2/src/rtl/shimla_sdt.sv"
   ],

@@ -59,29 +59,40 @@ diff -ruN a/rtl/sdt_host_fanout.sv b/rtl/sdt_host_fanout.sv
    // GLOBAL REGISTERS
    always_comb begin
      case (cmd_addr[1:0])
-       2'd0: global_rdata = CHIP_ID;
+-      2'd0: global_rdata = CHIP_ID;
 -      2'd1: global_rdata = {7'd0, queue_level, 7'd0, bist_refused, bist_pass & bist_done, bist_done, bist_busy,
 -                            queue_empty, head_drained};
++      2'd0: global_rdata = sdt_rev_pkg::CHIP_ID;
 +      2'd1: global_rdata = {7'd0, queue_level, 6'd0, queue_full_held | queue_full, bist_refused,
 +                            bist_pass & bist_done, bist_done, bist_busy, queue_empty, head_drained};
        2'd2: global_rdata = {15'd0, bist_fail & {17{bist_done}}};
        default: global_rdata = 32'd0;
      endcase
-diff -ruN a/rtl/sdt_pkg.sv b/rtl/sdt_pkg.sv
---- a/rtl/sdt_pkg.sv
-+++ b/rtl/sdt_pkg.sv
-@@ -66,9 +66,9 @@
-   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-   localparam logic [3:0] IR_BYPASS = 4'b1111;
--  localparam logic [31:0] IDCODE = 32'h105D_7001;
-+  localparam logic [31:0] IDCODE = 32'h205D_7001;
- 
-   // GLOBAL REGISTERS (BYTE ADDRESSES)
--  localparam logic [31:0] CHIP_ID = 32'h5344_5401;
+diff -ruN a/rtl/sdt_rev_pkg.sv b/rtl/sdt_rev_pkg.sv
+--- a/rtl/sdt_rev_pkg.sv
++++ b/rtl/sdt_rev_pkg.sv
+@@ -0,0 +1,9 @@
++// Revision 2 identification. The shared package keeps the release 1.0
++// values, since the partitions are built from it as released; the top's
++// TAP and global registers take these instead.
++package sdt_rev_pkg;
++
++  localparam logic [31:0] IDCODE = 32'h205D_7001;  // version field [31:28] = 2
 +  localparam logic [31:0] CHIP_ID = 32'h5344_5402;
- 
- endpackage
++
++endpackage
+diff -ruN a/rtl/sdt_tap.sv b/rtl/sdt_tap.sv
+--- a/rtl/sdt_tap.sv
++++ b/rtl/sdt_tap.sv
+@@ -144,7 +144,7 @@
+   // DATA REGISTERS
+   always_comb begin
+     case (ir)
+-      IR_IDCODE:       dr_capture = IDCODE;
++      IR_IDCODE:       dr_capture = sdt_rev_pkg::IDCODE;
+       IR_MBIST_STATUS: dr_capture = {11'd0, fail_held & {17{done_shown}}, refused_sync, pass_held & done_shown,
+                                      done_shown, busy_sync};
+       default:         dr_capture = 32'd0;
 diff -ruN a/rtl/shimla_sdt.sv b/rtl/shimla_sdt.sv
 --- a/rtl/shimla_sdt.sv
 +++ b/rtl/shimla_sdt.sv
