@@ -76,16 +76,25 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/layout.sha256
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(eco_flow) do-6_final.sdc do-6_report
 
-$(ECO_ROUTED)/$(ECO_TOP).gds: $(ECO_RESULTS)/6_final.def flow/$(ECO_TOP)/fill.py
+# The fill script draws the metal fill again; the release's Activ and
+# GatPoly fill then replace what it drew on those layers, which moves with
+# the router's via cells.
+$(ECO_ROUTED)/$(ECO_TOP).gds: $(ECO_RESULTS)/6_final.def flow/$(ECO_TOP)/fill.py eco/$(ECO)/keep_base_fill.py \
+	build/$(ECO_TOP)/routed/$(ECO_TOP).gds
 	mkdir -p $(@D)
 	$(eco_flow) do-gds
 	klayout -b -r flow/$(ECO_TOP)/fill.py \
 	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(@D)/filling.gds -rd top=$(ECO_TOP) \
 	  -rd def_file=$(ECO_RESULTS)/6_final.def > $(ECO_LOGS)/6_fill_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_fill_gds.log; false; }
+	klayout -b -r eco/$(ECO)/keep_base_fill.py -rd release=build/$(ECO_TOP)/routed/$(ECO_TOP).gds \
+	  -rd eco=$(@D)/filling.gds -rd top=$(ECO_TOP) -rd output=$(@D)/kept.gds \
+	  > $(ECO_LOGS)/6_keep_fill.log 2>&1 || { tail -20 $(ECO_LOGS)/6_keep_fill.log; false; }
+	cat $(ECO_LOGS)/6_keep_fill.log
+	rm $(@D)/filling.gds
 	cp $(ECO_RESULTS)/6_final.def $(@D)/$(ECO_TOP).def
 	cp $(ECO_RESULTS)/6_final.v $(@D)/$(ECO_TOP).v
-	mv $(@D)/filling.gds $@
+	mv $(@D)/kept.gds $@
 
 .PHONY: layout-eco gds-eco
 layout-eco: $(ECO_RESULTS)/6_final.def
