@@ -27,3 +27,17 @@ shimla_sdt,setup_slack_ns,0.958011
 shimla_sdt,synth_cells,2662
 shimla_sdt,timed_endpoints,8496
 shimla_sdt,wire_length_um,1.33509e+06
+shimla_sdt-rev2,bench_line_cycles,1088
+shimla_sdt-rev2,cell_area_um2,82074.4
+shimla_sdt-rev2,core_area_um2,1.0536e+07
+shimla_sdt-rev2,die_area_um2,1.09321e+07
+shimla_sdt-rev2,excepted_endpoints,3216
+shimla_sdt-rev2,exceptions,25
+shimla_sdt-rev2,hold_slack_ns,0.079638
+shimla_sdt-rev2,max_delays_ns,83.045
+shimla_sdt-rev2,period_ns,8.695
+shimla_sdt-rev2,power_mw,161.519
+shimla_sdt-rev2,setup_slack_ns,0.956557
+shimla_sdt-rev2,synth_cells,2649
+shimla_sdt-rev2,timed_endpoints,8502
+shimla_sdt-rev2,wire_length_um,1.34e+06
