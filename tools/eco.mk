@@ -96,9 +96,17 @@ $(ECO_ROUTED)/$(ECO_TOP).gds: $(ECO_RESULTS)/6_final.def flow/$(ECO_TOP)/fill.py
 	cp $(ECO_RESULTS)/6_final.v $(@D)/$(ECO_TOP).v
 	mv $(@D)/kept.gds $@
 
-.PHONY: layout-eco gds-eco
+.PHONY: layout-eco gds-eco eco
 layout-eco: $(ECO_RESULTS)/6_final.def
 gds-eco: $(ECO_ROUTED)/$(ECO_TOP).gds
+
+# From a clean checkout to the ECO's filled GDS. The top takes the
+# partition's results as they stand and never asks make for them, so each
+# level is made in a make of its own, in order.
+eco:
+	$(MAKE) final-sdt_head views-sdt_head
+	$(MAKE) gds-top
+	$(MAKE) gds-eco synth-eco
 
 # LAYOUT CHECKS
 # The top's layout check on the ECO, told which spares the change took up.
