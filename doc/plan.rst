@@ -1292,7 +1292,10 @@ metal-only change of the routed 1.0 top. The partitions, their views and
 every cell of the top keep their places. The RTL change is the patch in
 ``eco/rev2``, applied to a copy of ``rtl/``. ``eco/rev2/connections.tcl``
 holds the mapping and ``eco/rev2/layout.tcl`` applies it to the 1.0
-database (``make gds-eco``).
+database (``make eco`` from a clean checkout, ``make gds-eco`` once the 1.0
+layouts stand). The revision 2 IDs are in a package of their own,
+``sdt_rev_pkg``, read by the TAP and the global registers, so that the
+shared package, from which the partitions are built, stays as released.
 
 Choice of register
 ~~~~~~~~~~~~~~~~~~
@@ -1359,3 +1362,11 @@ of 14 nets beside them.
 After the change, 10 groups count, at 0.99% of the cell area, and the
 farthest flop (629 with the new one) is 143.4 um from a group
 (``make check-layout-eco``).
+
+The top's fill script draws the metal fill of the changed layers again. Its
+Activ fill keeps clear of every instance of the top cell, the router's via
+cells among them, so it would move with the new vias; the ECO's GDS
+therefore takes the release's Activ and GatPoly fill back, shape for shape
+(``eco/rev2/keep_base_fill.py``), and the layer-by-layer comparison with the
+1.0 GDS finds only Via1 to Via4 and Metal2 to Metal5 changed
+(``make check-masks-eco``).

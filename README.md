@@ -17,7 +17,8 @@ The routed partition (1,862.4 x 1,198.26 um): the deficit SRAMs along the
 north edge, the density SRAM (south-west) and the zone SRAM (south-east) with
 their pins facing the logic band, pixel pins on the west edge and every other
 pin on the east edge. The top stacks four copies in one column
-(`doc/images/shimla_sdt_routed.png`).
+(`doc/images/shimla_sdt_routed.png`); `doc/images/shimla_sdt_rev2_routed.png`
+shows the revision 2 change in the top's east column.
 
 ## Status
 
@@ -29,6 +30,20 @@ and `make release` (`signoff run --release`) then ended SIGNOFF PASS for
 tagged `v1.0` adds only the records and this README. `runs/release_1.0.rst`
 says what was run, what passed and what was not run. `signoff/pending` is
 empty: no item is open at either level.
+
+**Release 1.1** is revision 2: a metal-only ECO on the routed release 1.0 top
+that adds QUEUE_FULL (GLOBAL_STATUS bit 9, write 1 to clear) and the revision
+2 CHIP_ID (0x5344_5402) and IDCODE (0x205D_7001) (`doc/interface.rst`,
+Revision 2; `doc/plan.rst`, Revision 2 ECO). The RTL and bench changes are
+patches in `eco/rev2`, applied to a copy under `build/`, so `rtl/`, `tb/`
+and the 1.0 layout scripts stay as released and `make` still rebuilds the
+1.0 databases exactly. The ECO reconnects 14 spare cells and one idle
+inverter of the 1.0 top: no cell is added, removed, moved or resized, and
+only Via1 to Via4 and Metal2 to Metal5 differ from the 1.0 GDS. In the
+working tree of commit 54c8b5b, `make signoff SIGNOFF_FLAGS=--record` ended
+SIGNOFF PASS for `sdt_head` (29 passed), `shimla_sdt` (30 passed) and
+`shimla_sdt-rev2` (31 passed), with the 1.0 layouts rebuilt to the
+release's DEF and GDS. `runs/eco_rev2.rst` is the ECO's record. RELEASE_RUN
 
 RTL freeze is declared on the RTL of commit b135cd1, with the partition
 outline of 1,862.4 x 1,198.26 um, which the locked limits now hold
@@ -71,6 +86,28 @@ checks in the release clone (commit 50fec7c, whose layouts and sign-off
 inputs equal 71e731e's), with `runs/signoff.csv` as recorded there. The
 top's static drop map is `doc/images/shimla_sdt_ir.png`.
 
+Release 1.1, the ECO's own targets and the figures that it changes; every
+other figure of the table above holds for it as well (same layout, same
+partitions). From the whole run `shimla_sdt-rev2` and the project's checks
+in `make signoff` of commit 54c8b5b (`runs/eco_rev2.rst`):
+
+| Target | Specification | `shimla_sdt` release 1.1 | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner, worst setup slack | at least 0 | +0.957 ns (1.0: +0.958) | whole run, slack |
+| Hold at the fast corner | at least 0 | +0.080 ns (1.0: +0.080) | whole run, slack |
+| Flat timing, every mode, slow and fast | at least 0 | +0.854 / +0.068 ns (flow's extraction), +0.843 / +0.034 ns (sign-off's), each equal to 1.0's from the same extraction | `make flat-timing-eco`, `make flat-timing-top` |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | whole run, frozen and goals |
+| Nets routed again | recorded | 54 (40 with changed pins, 14 neighbours) | whole run, frozen |
+| Frozen: ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | unchanged | 0 changes each | whole run, frozen |
+| Masks that differ from 1.0 | metal and via only, no base layer | Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 | `make check-masks-eco` |
+| Spare groups after the ECO | a group within 150 um of every flop, about 1% | 10 groups, 0.99%, farthest flop 143.4 um of 629 | `make check-layout-eco` |
+| DRC, LVS, antenna | clean | clean | whole run, drc, lvs, antenna |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 98.8% and 98.0% | whole run, bench, coverage |
+| Mutants on the patched RTL | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | whole run, mutants |
+| Scan, four-state, capture from power-up | pass | pass; the new flop off the chains is held in reset in test mode | `make check-dft-eco` |
+| Memory BIST and TAP, revision 2 IDCODE | pass | pass on the final netlist, and with the routed delays at slow and fast | `make check-dft-eco`, `make check-bist-sdf-eco` |
+| Static IR drop, power | 0.8% a level | 0.347%, 161.5 mW | whole run, ir and power |
+
 The sizes are far from the statement's estimates. The plan gives the account
 unit by unit and the corrected figures (`doc/plan.rst`, Sizes against the
 estimates): the partition's zone tracker, residual window and event FIFO hold
@@ -91,8 +128,20 @@ Known weaknesses:
   supported pitch, wander or `pix_valid` pattern tried needs two beats a cycle
   with `TAPS` at 2: window fill, `pix_ready` and the line period stayed the
   same. Partition mutants 10 and 12 and control mutant 96 change nothing
-  that the top's ports show, by reasoning rather than proof, and control
-  mutant 106 has not been analysed. With 26 of 30 the partition has no
+  that the top's ports show, by reasoning rather than proof.
+- Partition control mutant 106 drops the ready register's valid bit from the
+  zone tracker's busy term. Analysed by reading the zone tracker and the
+  traces of both benches, not by a test: in their 15,644 cycles the residual
+  window and the resampler were busy whenever a mark sat in the ready
+  register, so the term never decided busy. Only a last mark that lands
+  after zone 63's capture window, in a line whose RUN is cleared, could show
+  it: `mbist_drained` (STATUS.DRAINED) would rise two cycles early, which a
+  port sees as GLOBAL_STATUS bits 3:0 changing one cycle earlier. A port can
+  therefore see it, in a case that neither bench makes. The test that would
+  kill it (zone 63's window ending before the line's last beat, a comb peak
+  in the last beats, RUN cleared in that line, `mbist_drained` checked to
+  rise once and stay) belongs to the partition's bench and waits for its
+  next change, since `tb/` is locked at its 1.0 content. With 26 of 30 the partition has no
   margin: one more survivor would fail the release bar.
 - At the top, mutants 2, 15, 23 and 29 and control mutants 96, 98, 100, 109
   and 110 survive. Each was traced to a change that no port shows in the
@@ -121,6 +170,25 @@ Known weaknesses:
   Its density passes the whole runs' drc.
 - The hand-off LVS netlist was not compared with the GDS outside the
   sign-off's own lvs, and the views were not read in a chip-level tool.
+- The workload run checks that every head reports an event and misses a
+  mark, to show that its stimulus exercised them. That holds for the
+  committed seed only: with `+seed=2` head 1 reports no event in its 12
+  lines, in the reference model as well as in the RTL, and the run fails on
+  that check, not on a mismatch (release 1.0 and revision 2 benches alike).
+  Seeds 3 and 6 pass both benches; no other seed was tried.
+- Release 1.1's bench meets two of its cases by sweeps rather than by
+  construction: the read in the first cycle in which the queue holds 256
+  (reads swept one `hclk` cycle at a time across the filling arrival) and
+  the clear in a cycle in which the queue is full. Each sweep is likely but
+  not certain to meet the exact `clk` cycle; the bench does not record
+  which cycle it met.
+- The ECO's configuration lists under `[frozen] layers` the layers held
+  unchanged (TopVia1, TopMetal1, TopVia2, TopMetal2), since that is what the
+  sign-off command checks; the layers that the ECO may touch, Metal1 to
+  Metal5 and Via1 to Via4, are given in its reason.
+- The ECO's GDS takes the release's Activ fill back after its metal fill is
+  drawn again, because the top's fill script keeps Activ fill clear of the
+  router's via cells and so moved 16 squares (`runs/eco_rev2.rst`).
 
 ## Layout of the repository
 
@@ -133,7 +201,8 @@ Known weaknesses:
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `designs/`, `signoff/` | the sign-off descriptions and configurations of both levels, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | small helpers of the Makefile, and the coefficient table generator |
+| `eco/rev2/` | revision 2: the RTL and bench patches, the spare mapping, the ECO stage, the base-fill step and the picture script |
+| `scripts/` | small helpers of the Makefile, the coefficient table generator and the layer-by-layer GDS comparison |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 
 ## Building
@@ -154,20 +223,29 @@ the step each one runs. `build/` holds every result.
 | `make check-layout-top`, `make check-layout-head`, `make flat-timing-top`, `make check-dft` | the layout checks (outline and utilization, decap, spares, skew and insertion), flat timing, and the scan, four-state and BIST simulations |
 | `make check-bist-sdf` | the BIST and TAP bench on the final netlists with the routed delays, slow and fast |
 | `make reports` | timing of every mode at slow and fast, power by group and static IR drop with a drop map, both levels, into `build/reports` |
-| `make handoff` | the hand-off set of each level into `build/handoff/<level>` (see `doc/integration.rst`, Hand-off views) |
+| `make handoff` | the hand-off set of each level into `build/handoff/<level>`, and revision 2's into `build/handoff/shimla_sdt_rev2` (see `doc/integration.rst`, Hand-off views and Revision 2) |
 | `make unit-sizes` | every unit synthesized alone, and cells by unit and by kind as placed |
-| `make signoff` | every level through the flow, the own checks, the sign-off command on each level, the reports and the hand-off views (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on both levels, after `make signoff` |
+| `make signoff` | every level and the revision 2 ECO through the flow, the own checks, the sign-off command on each level and on the ECO, the reports and the hand-off views, revision 2's included (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-sources`, `make sim-eco` | the revision 2 sources (the patches of `eco/rev2` on a copy of `rtl/` and `tb/`), and one run of their bench |
+| `make eco` | from a clean checkout, the 1.0 layouts, then the ECO on the routed 1.0 top to its filled GDS, and the patched RTL synthesized, which the ECO's netlist is proved against |
+| `make synth-eco`, `make gds-eco` | those two steps alone, once the 1.0 layouts stand |
+| `make check-layout-eco`, `make check-masks-eco`, `make check-dft-eco`, `make check-bist-sdf-eco`, `make flat-timing-eco` | the ECO's layout check with its used spares, the mask comparison with 1.0, the scan, capture, four-state and BIST checks on its final netlist, BIST with its routed delays, and its flat timing |
+| `make check-eco` | `signoff run --only lock,design,bench` on the revision 2 configuration |
+| `make release` | `signoff run --release` on both levels and on revision 2, after `make signoff` |
 
 The test command that CI runs is `make ci` (through `.ci/run`). It runs, for
 both levels, `signoff run --only lock,design,bench,mutants,coverage`, then places
 `sdt_head`, proves the placed netlist equal to the RTL, runs the floorplan
 check (and shows it failing on `tests/cases/floorplan_bad_sdt_head.def`), and
-runs `signoff run --early` on every level.
+runs `signoff run --early` on every level. A lane of its own applies the
+revision 2 patches and runs `signoff run --only lock,design,bench` on
+`signoff/shimla_sdt_rev2.toml` (`make check-eco`).
 
 ## Sign-off
 
 The project needs the installed `signoff` command, configured in
-`signoff/sdt_head.toml` and `signoff/shimla_sdt.toml`. Only SIGNOFF PASS is
+`signoff/sdt_head.toml` and `signoff/shimla_sdt.toml`, and for release 1.1
+in `signoff/shimla_sdt_rev2.toml`, which takes the top's locked limits and
+holds the ECO to the routed 1.0 database under `[frozen]`. Only SIGNOFF PASS is
 signed off. The limits in `signoff/*.limits.toml` are the specification's and
 are never edited here.
