@@ -217,8 +217,13 @@ Not run or not checked
 
 - The release bars (``make release``) are recorded in the README, from a
   separate run.
-- The ECO was not built or signed off in a fresh clone; the tree held no
-  changes beyond its commit during the runs above.
+- The ECO was not signed off in a fresh clone; the tree held no changes
+  beyond its commit during the runs above. It was built in one: ``make eco``
+  in a fresh clone of 69e4944 (whose layout inputs equal 54c8b5b's) took 9
+  min 52 s and gave the same files, ``sdt_head.gds``
+  ``9f44e9536f306ccc...``, the 1.0 ``shimla_sdt.gds``
+  ``17e072d2499a08c4...``, the ECO's DEF ``cf770879b5898ad2...`` and its
+  GDS ``a75128078a444b1f...``.
 - No timing report was taken of the changed paths alone; they are among the
   whole runs' endpoints, none of which is below the figures above.
 - The ECO's hand-off LVS netlist was not compared with its GDS outside the
