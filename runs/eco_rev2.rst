@@ -158,8 +158,9 @@ every mode, worst setup at slow and worst hold at fast:
 
 func, capture and mbist give the same figures; shift is +3.788 / +0.094 ns
 (1.0) and +3.789 / +0.094 ns (ECO) from the sign-off's extraction. The two
-extractions differ from each other by 11 ps of setup and 34 ps of hold, the
-ECO changes neither by more than 1 ps.
+extractions differ from each other by 11 ps of setup and 34 ps of hold; the
+ECO changes neither figure by more than 1 ps. Of the figures not in the
+table, shift's worst hold at slow moves from +0.273 to +0.303 ns.
 
 Sign-off
 --------
@@ -179,6 +180,11 @@ Sign-off
 
 In the same ``make signoff``: ``sdt_head`` SIGNOFF PASS (29 passed) and
 ``shimla_sdt`` SIGNOFF PASS (30 passed), their records unchanged.
+
+The release bars: ``make release``, started in the same tree at commit
+45208b9, ended SIGNOFF PASS for ``sdt_head`` (30 passed), ``shimla_sdt``
+(31 passed) and ``shimla_sdt-rev2`` (32 passed, record 16 of 16 within
+bounds).
 
 - Goals: cells_added, cells_removed, cells_moved and cells_resized 0 (at most
   0); nets_rerouted 54 (recorded, no bound).
@@ -215,10 +221,9 @@ Own checks on the ECO
 Not run or not checked
 ----------------------
 
-- The release bars (``make release``) are recorded in the README, from a
-  separate run.
-- The ECO was not signed off in a fresh clone; the tree held no changes
-  beyond its commit during the runs above. It was built in one: ``make eco``
+- The ECO was not signed off in a fresh clone. During the runs above the
+  tree's only uncommitted change was to the integration notes, which no run
+  reads. It was built in one: ``make eco``
   in a fresh clone of 69e4944 (whose layout inputs equal 54c8b5b's) took 9
   min 52 s and gave the same files, ``sdt_head.gds``
   ``9f44e9536f306ccc...``, the 1.0 ``shimla_sdt.gds``

@@ -22,3 +22,4 @@ signoff-record,2026-12-23,50fec7c,sign-off,0.958,0.00,0.080,0,0,9079482,"same cl
 release,2026-12-23,71e731e,sign-off,0.858,0.00,0.034,0,0,1145826,"signoff run --release on sdt_head in the same clone: SIGNOFF PASS, record within 2%"
 release,2026-12-23,71e731e,sign-off,0.958,0.00,0.080,0,0,9079482,"signoff run --release on shimla_sdt in the same clone: SIGNOFF PASS, 31 passed, record within 2%"
 eco-rev2,2026-12-23,54c8b5b,sign-off,0.957,0.00,0.080,0,0,9079482,"make signoff in the working tree: shimla_sdt-rev2 SIGNOFF PASS (31 passed), 0 cells added/removed/moved/resized, 54 nets rerouted, masks Via1-Via4 and Metal2-Metal5; sdt_head and shimla_sdt PASS with the 1.0 DEF and GDS rebuilt"
+release,2026-12-23,45208b9,sign-off,0.957,0.00,0.080,0,0,9079482,"make release in the working tree: sdt_head 30 passed, shimla_sdt 31 passed, shimla_sdt-rev2 32 passed, all SIGNOFF PASS"

@@ -43,7 +43,12 @@ only Via1 to Via4 and Metal2 to Metal5 differ from the 1.0 GDS. In the
 working tree of commit 54c8b5b, `make signoff SIGNOFF_FLAGS=--record` ended
 SIGNOFF PASS for `sdt_head` (29 passed), `shimla_sdt` (30 passed) and
 `shimla_sdt-rev2` (31 passed), with the 1.0 layouts rebuilt to the
-release's DEF and GDS. `runs/eco_rev2.rst` is the ECO's record. RELEASE_RUN
+release's DEF and GDS. `make release`, started in the same tree at commit 45208b9 (whose sign-off
+inputs equal 54c8b5b's; the commits made while it ran changed documents and
+make targets only), then ended SIGNOFF PASS for `sdt_head` (30 passed),
+`shimla_sdt` (31 passed) and `shimla_sdt-rev2` (32 passed, the record
+within its bounds). `runs/eco_rev2.rst` is the ECO's record; `signoff/pending`
+stays empty, so no item is open for revision 2 either.
 
 RTL freeze is declared on the RTL of commit b135cd1, with the partition
 outline of 1,862.4 x 1,198.26 um, which the locked limits now hold
