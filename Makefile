@@ -104,37 +104,33 @@ early-$(1): $(EARLY_INPUT_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-# REVISION 2
-# The ECO's sources, as CI checks them, once its patches are applied.
-.PHONY: check-eco
-check-eco:
-	signoff run signoff/shimla_sdt_rev2.toml --only lock,design,bench --out build/signoff/shimla_sdt-rev2.only-lock-design-bench
-
 # MASKS
-# The 1.0 and the ECO GDS compared layer by layer: only the routing metals
-# Metal1 to Metal5 and their vias may differ, and never a base layer. The
-# table is the mask list of the integration notes. The comparison must fail
-# on a copy of the 1.0 GDS with one Activ shape moved, and on one with a
-# shape added on TopMetal1, which the ECO keeps.
-MASKS_RELEASE = build/shimla_sdt/routed/shimla_sdt.gds
-MASKS_ECO = build/eco/rev2/routed/shimla_sdt.gds
-MASKS_EXPECTED = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+# Two GDS files of the top compared layer by layer: make check-masks
+# MASKS_BASE=old.gds MASKS_NEW=new.gds MASKS_EXPECTED=Metal1,Via1 passes only
+# when exactly the listed layers differ. The table is a release's mask list.
+# The comparison must fail on a copy of the top's GDS with one Activ shape
+# moved, and on one with a shape added on TopMetal1.
+MASKS_BASE ?= build/shimla_sdt/routed/shimla_sdt.gds
+MASKS_NEW ?=
+MASKS_EXPECTED ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 compare_masks = python3 scripts/gds_masks.py $(1) $(2) shimla_sdt --expect $(MASKS_EXPECTED)
 
-.PHONY: check-masks-eco check-masks-bad
-check-masks-eco: $(MASKS_ECO)
-	$(call compare_masks,$(MASKS_RELEASE),$(MASKS_ECO)) | tee build/eco/rev2/masks.txt
-	@tail -n 1 build/eco/rev2/masks.txt | grep -qx "MASKS PASS"
-
-check-masks-bad: $(MASKS_RELEASE)
+.PHONY: check-masks check-masks-bad
+check-masks:
+	@test -n "$(MASKS_NEW)" || { echo "MASKS_NEW names no GDS"; false; }
 	mkdir -p build/masks
-	klayout -b -r tests/cases/masks_activ_moved.py -rd source=$(MASKS_RELEASE) -rd target=build/masks/activ_moved.gds
-	if $(call compare_masks,$(MASKS_RELEASE),build/masks/activ_moved.gds) > build/masks/activ_moved.txt; then \
+	$(call compare_masks,$(MASKS_BASE),$(MASKS_NEW)) | tee build/masks/masks.txt
+	@tail -n 1 build/masks/masks.txt | grep -qx "MASKS PASS"
+
+check-masks-bad: $(MASKS_BASE)
+	mkdir -p build/masks
+	klayout -b -r tests/cases/masks_activ_moved.py -rd source=$(MASKS_BASE) -rd target=build/masks/activ_moved.gds
+	if $(call compare_masks,$(MASKS_BASE),build/masks/activ_moved.gds) > build/masks/activ_moved.txt; then \
 	  echo "the comparison passed a moved Activ shape"; false; fi
 	tail -n 1 build/masks/activ_moved.txt | grep -x "MASKS FAIL: base layers differ: Activ"
-	klayout -b -r tests/cases/masks_shape_added.py -rd source=$(MASKS_RELEASE) -rd layer=126/0 \
+	klayout -b -r tests/cases/masks_shape_added.py -rd source=$(MASKS_BASE) -rd layer=126/0 \
 	  -rd target=build/masks/topmetal1_added.gds
-	if $(call compare_masks,$(MASKS_RELEASE),build/masks/topmetal1_added.gds) > build/masks/topmetal1_added.txt; then \
+	if $(call compare_masks,$(MASKS_BASE),build/masks/topmetal1_added.gds) > build/masks/topmetal1_added.txt; then \
 	  echo "the comparison passed a shape added on TopMetal1"; false; fi
 	tail -n 1 build/masks/topmetal1_added.txt | grep -x "MASKS FAIL: not expected to differ: TopMetal1"
 
@@ -162,15 +158,14 @@ build/sim/head_files.f: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # CONTINUOUS INTEGRATION
-# Four lanes side by side: the top's sources, whose mutants take longest; the
-# revision 2 sources with their patches applied; the partition's
+# Three lanes side by side: the top's sources, whose mutants take longest; the partition's
 # sources, then its layout through placement, the placed netlist proved against the RTL and
 # shifted through every chain, the floorplan held to its targets and the constraints of both
 # levels; and the four-state and BIST simulations of the RTL. Each own check also runs once
 # on its bad input, where it must fail. Line and branch coverage joins both levels' sources
 # from RTL freeze on.
 CHECK_GROUPS_CI = lock,design,bench,mutants,coverage
-CI_LANES = check-shimla_sdt eco-sources+check-eco \
+CI_LANES = check-shimla_sdt \
 	check-sdt_head+def-sdt_head+check-floorplan-sdt_head+check-floorplan-bad+eq-sdt_head-placed+check-scan-sdt_head+check-scan-bad+check-xprop-sdt_head-synth+check-xprop-sdt_head-placed+early-sdt_head+early-shimla_sdt \
 	check-xprop-sdt_head-rtl+check-xprop-shimla_sdt-rtl+check-xprop-bad+check-bist-rtl
 
@@ -178,10 +173,10 @@ ci:
 	@CHECK_GROUPS=$(CHECK_GROUPS_CI) scripts/run_steps $(CI_LANES)
 
 # FULL SIGN-OFF
-# Every level from a clean checkout to its filled GDS, the partition's views and the revision
-# 2 ECO on the routed top, the project's own layout, mask, scan, four-state, BIST and flat
-# timing checks on the routed netlists, then the sign-off command on each level and on the
-# ECO, one whole run at a time. Outside CI: about three hours.
+# Every level from a clean checkout to its filled GDS and the partition's views,
+# the project's own layout, mask, scan, four-state, BIST and flat timing checks
+# on the routed netlists, then the sign-off command on each level, one whole run
+# at a time. Outside CI: about an hour and a half.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The layout reports read the
 # workload's activity from the whole runs, so they come last, with the
 # hand-off views. make release then runs the release bars on both levels,
@@ -189,20 +184,16 @@ ci:
 ROUTED_DFT = DFT_HEAD_NETLIST=build/sdt_head/final/sdt_head.v DFT_TOP_NETLIST=build/shimla_sdt/routed/shimla_sdt.v
 SIGNOFF_FLAGS ?=
 
-signoff: final-sdt_head views-sdt_head gds-top gds-eco synth-eco
+signoff: final-sdt_head views-sdt_head gds-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head check-layout-head-bad
-	$(MAKE) check-layout-eco check-layout-eco-bad check-masks-eco check-masks-bad
+	$(MAKE) check-masks-bad
 	$(MAKE) flat-timing-top
 	$(MAKE) check-dft check-dft-bad check-bist-sdf check-bist-sdf-bad $(ROUTED_DFT)
-	$(MAKE) check-dft-eco check-dft-eco-bad check-bist-sdf-eco
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head $(SIGNOFF_FLAGS)
 	signoff run signoff/shimla_sdt.toml --out build/signoff/shimla_sdt $(SIGNOFF_FLAGS)
-	signoff run signoff/shimla_sdt_rev2.toml --out build/signoff/shimla_sdt-rev2 $(SIGNOFF_FLAGS)
-	$(MAKE) flat-timing-eco
 	$(MAKE) reports check-reports-bad handoff handoff-bad
 
 .PHONY: release
 release:
 	signoff run signoff/sdt_head.toml --release --out build/signoff/sdt_head.release
 	signoff run signoff/shimla_sdt.toml --release --out build/signoff/shimla_sdt.release
-	signoff run signoff/shimla_sdt_rev2.toml --release --out build/signoff/shimla_sdt-rev2.release

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sdt_pkg.sv",
     "rtl/sdt_coef_pkg.sv",
+    "rtl/sdt_rev_pkg.sv",
     "rtl/sdt_sync.sv",
     "rtl/sdt_reset_sync.sv",
     "rtl/sdt_clock_gate.sv",

@@ -791,10 +791,32 @@ taken it changes nothing. Software that resets the bus in the middle of a
 clear reads GLOBAL_STATUS again to learn the outcome.
 
 While ``test_mode`` is 1 the held bit is kept clear, so GLOBAL_STATUS bit 9
-then reads (queue level = 256).
+then reads (queue level = 256). Revision 3 drops this rule.
 
 QUEUE_FULL reports back-pressure only. The queue fills only while
 ``evt_ready`` is held low for long enough. With ``evt_ready`` high the queue
 is bypassed, and heads can still drop events at their FIFOs (for example two
 heads raising wide bands at once) while QUEUE_FULL stays 0. DROP_COUNT alone
 reports lost events.
+
+Revision 3
+----------
+
+Revision 3 is a new mask set on every layer, laid out from the RTL. Its
+function is that of revision 2, with one difference in test mode: the
+QUEUE_FULL held bit is an ordinary scan flop reset by ``rst_n`` alone, so
+``test_mode`` no longer clears it. With ``scan_en`` at 0 it keeps its value
+while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 2
+     - Revision 3
+   * - CHIP_ID (byte address 0x0000)
+     - 0x5344_5402
+     - 0x5344_5403
+   * - TAP IDCODE
+     - 0x205D_7001
+     - 0x305D_7001 (version field ``[31:28]`` = 3)
