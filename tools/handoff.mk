@@ -11,15 +11,10 @@ HANDOFF_RC_CORNERS := min nom max
 
 # SETS
 # A set is named after its folder, and its files and cells after the level
-# whose flow writes it. The release 1.0 sets are the levels themselves. The
-# revision 2 set is the top again, written in the ECO's variant of the top's
-# flow, with the 1.0 partition's set beside it.
+# whose flow writes it. A layout variant of a level's flow can give another set.
 HANDOFF_LEVELS := sdt_head $(TOP)
-HANDOFF_ECO := $(ECO_TOP)_$(ECO)
 handoff_level_sdt_head = sdt_head
 handoff_level_$(TOP) = $(TOP)
-handoff_level_$(HANDOFF_ECO) = $(ECO_TOP)
-handoff_variant_$(HANDOFF_ECO) = $(ECO)
 
 # $(1) set, $(2) script, $(3) log name, $(4) the script's variables. Each
 # session writes its log under build/handoff/logs and shows its end on a
@@ -33,12 +28,9 @@ handoff_session = $(call layout_run,$(handoff_level_$(1)),flow/handoff/$(2).tcl,
 # The GDS recipe of each level also copies its final netlist beside it.
 handoff_final_sdt_head = $(call layout_outputs,sdt_head)/final/sdt_head
 handoff_final_$(TOP) = $(top_routed)/$(TOP)
-handoff_final_$(HANDOFF_ECO) = $(ECO_ROUTED)/$(ECO_TOP)
 handoff_db_sdt_head = $(CURDIR)/$(call layout_results,sdt_head)/6_final.odb
 handoff_db_$(TOP) = $(CURDIR)/$(top_results)/6_final.odb
-handoff_db_$(HANDOFF_ECO) = $(CURDIR)/$(ECO_RESULTS)/6_final.odb
 handoff_flow_sdc_$(TOP) = $(CURDIR)/$(top_results)/6_final.sdc
-handoff_flow_sdc_$(HANDOFF_ECO) = $(CURDIR)/$(ECO_RESULTS)/6_final.sdc
 
 # LIBRARIES
 # The top reads its partitions through the views that its own flow used,
@@ -116,7 +108,7 @@ $(HANDOFF)/$(1)/$(2)_%.sdc: flow/constraints/$(2)/%.sdc $(handoff_final_$(1)).gd
 handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v .cdl .lef $(foreach rc,$(HANDOFF_RC_CORNERS),_$(rc).spef) \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(FLAT_MODES),_$(mode).sdc))
 endef
-$(foreach set,$(HANDOFF_LEVELS) $(HANDOFF_ECO),$(eval $(call handoff_set,$(set),$(handoff_level_$(set)))))
+$(foreach set,$(HANDOFF_LEVELS),$(eval $(call handoff_set,$(set),$(handoff_level_$(set)))))
 
 # PARTITION VIEWS
 $(HANDOFF)/sdt_head/sdt_head.lef: $(LAYOUT_VIEWS)/sdt_head.lef scripts/lef_antennas.py
@@ -152,12 +144,11 @@ $(HANDOFF)/$(1)/$(2)_$(3).lib: $(handoff_final_$(1)).gds $(HANDOFF)/$(1)/$(2)_$(
 	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/$(2)_$(HANDOFF_RC).spef HANDOFF_LIBERTY=$(CURDIR)/$$@)
 	grep -q "^library ($(2)_$(3))" $$@
 endef
-$(foreach set,$(TOP) $(HANDOFF_ECO),$(eval $(call handoff_top_abstract,$(set),$(handoff_level_$(set)))) \
+$(foreach set,$(TOP),$(eval $(call handoff_top_abstract,$(set),$(handoff_level_$(set)))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_liberty,$(set),$(handoff_level_$(set)),$(corner)))))
 
-.PHONY: handoff handoff-eco
-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) handoff-eco
-handoff-eco: handoff-$(HANDOFF_ECO)
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
 # BAD HAND-OFF VIEWS
 # Each check must fail on its bad case and name the fault: constraints that
