@@ -159,7 +159,7 @@ captures its pad in Capture-DR (``bsr_capture``), shifts in Shift-DR
 Update-DR (``bsr_update``). ``bsr_mode`` is 1 in EXTEST, where the update
 stages drive the pads, and 0 otherwise. In Test-Logic-Reset IDCODE is
 selected, ``bsr_mode`` is 0 and the pads work normally. The chip's BSDL
-describes the boundary register. The block's IDCODE is 0x105D_7001.
+describes the boundary register. The block's IDCODE is 0x305D_7001 (revision 3).
 
 Supply
 ------
@@ -278,91 +278,19 @@ Delays and what rests on estimates
   which flat timing covers, and the wires to antenna diodes, which the netlist
   does not hold.
 
-Revision 2
-----------
+Revisions
+---------
 
-Revision 2 (release 1.1) is a metal-only change of the top level, made on
-the routed release 1.0 database by reconnecting spare cells. The partitions,
-their views and every cell of the top keep their places; the interface
-specification (Shimla-SDT interface, section Revision 2) gives the changed
-behaviour. For the chip:
+Release 1.0 is revision 1, and release 1.1 revision 2, a metal-only change of
+the 1.0 top whose notes stand at the tag ``v1.1``. Main builds revision 3, a
+new mask set on every layer. For the chip, revision 3 differs from revision 1
+as follows (Shimla-SDT interface, sections Revision 2 and Revision 3):
 
-* CHIP_ID reads 0x5344_5402 and the TAP's IDCODE 0x205D_7001 (version field
-  ``[31:28]`` = 2). The chip's BSDL takes the new IDCODE; the boundary
+* CHIP_ID reads 0x5344_5403 and the TAP's IDCODE 0x305D_7001 (version field
+  ``[31:28]`` = 3). The chip's BSDL takes the new IDCODE; the boundary
   register is unchanged.
 * GLOBAL_STATUS bit 9 is QUEUE_FULL, cleared by writing 1 to it. A write to
-  GLOBAL_STATUS now gets OKAY; every other global write still gets ERROR.
-* Ports, pins, outline, supply taps and the abstract are those of release
-  1.0: ``make handoff`` writes a LEF equal to release 1.0's, byte for byte.
-
-Masks
-~~~~~
-
-``make check-masks-eco`` compares the 1.0 and the revision 2 GDS layer by
-layer (``scripts/gds_masks.py``). On the ECO built from commit 54c8b5b these
-layers differ, drawing and fill, and every other layer of the file is equal,
-Metal1, the top metals and every base layer included:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mask
-     - Shapes added, removed (drawing)
-     - Shapes added, removed (fill)
-   * - Via1
-     - 27, 13
-     - none
-   * - Metal2
-     - 173, 132
-     - 168, 202
-   * - Via2
-     - 162, 86
-     - none
-   * - Metal3
-     - 144, 54
-     - 583, 596
-   * - Via3
-     - 94, 19
-     - none
-   * - Metal4
-     - 101, 25
-     - 77, 108
-   * - Via4
-     - 79, 15
-     - none
-   * - Metal5
-     - 40, 10
-     - 448, 469
-
-Eight masks are made again: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
-and Metal5. The partitions' cells are equal with everything under them; only
-the top cell differs. The top's Activ fill is the release's, put back after
-the metal fill is drawn again (``eco/rev2/keep_base_fill.py``).
-
-Changed views
-~~~~~~~~~~~~~
-
-``make handoff`` writes the revision 2 set into ``build/handoff/shimla_sdt_rev2``,
-beside the release 1.0 sets, with the same files and names as the 1.0 top's
-set (the partition's set is unchanged). What differs from release 1.0:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Change
-   * - ``shimla_sdt.gds``
-     - the eight masks above
-   * - ``shimla_sdt.v``, ``shimla_sdt.cdl``
-     - the spare cells' connections (15 cells taken up, none added)
-   * - ``shimla_sdt_min.spef``, ``_nom.spef``, ``_max.spef``
-     - the nets routed again and their neighbours
-   * - ``shimla_sdt_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the same pins and arcs; table values and index points differ a
-       little, from the wires routed again
-   * - ``shimla_sdt_func.sdc`` and the other modes
-     - the reference register of the port budgets is
-       ``u_ahb_port.cmd_addr[9]`` instead of ``u_host_fanout.startup[0]``;
-       with that name swapped, every line is the same
-   * - ``shimla_sdt.lef``
-     - none
+  GLOBAL_STATUS gets OKAY; every other global write still gets ERROR.
+* Ports, pins, outline and supply taps are those of release 1.0. The
+  partition's layout and views are release 1.0's. The top is placed and
+  routed again, so its netlist, parasitics, timing views and GDS are new.

@@ -1283,90 +1283,25 @@ The estimate of 77,000 was the synthesized estimates multiplied out
 (4 × 31,333 + 2,662). Layout then adds 32,000 cells of repair and port
 buffers, clock tree, spare groups, ties and diodes.
 
-Revision 2 ECO
---------------
+Revisions
+---------
 
-Revision 2 (release 1.1) adds QUEUE_FULL to GLOBAL_STATUS and new
-identification values (Shimla-SDT interface, section Revision 2) as a
-metal-only change of the routed 1.0 top. The partitions, their views and
-every cell of the top keep their places. The RTL change is the patch in
-``eco/rev2``, applied to a copy of ``rtl/``. ``eco/rev2/connections.tcl``
-holds the mapping and ``eco/rev2/layout.tcl`` applies it to the 1.0
-database (``make eco`` from a clean checkout, ``make gds-eco`` once the 1.0
-layouts stand). The revision 2 IDs are in a package of their own,
-``sdt_rev_pkg``, read by the TAP and the global registers, so that the
-shared package, from which the partitions are built, stays as released.
+Release 1.1 (revision 2) was a metal-only change of the routed 1.0 top: it
+added QUEUE_FULL to GLOBAL_STATUS and new identification values by
+reconnecting spare cells (Shimla-SDT interface, section Revision 2). Its
+patches, mapping and layout stage stand at the tag ``v1.1``.
 
-Choice of register
-~~~~~~~~~~~~~~~~~~
+Revision 3 is the next mask set on every layer, and main holds it. The
+revision 2 function is part of the RTL and the bench, and the top is laid
+out again from the RTL with the 1.0 floorplan, scripts and settings. We kept
+two things from the ECO and changed one:
 
-We first mapped each changed cone onto the synthesized 1.0 netlist by hand,
-reusing every net that already carries a needed term: the select of each
-global word, the inverted command valid, write and write data bit 9, and the
-tie cells. The write-1-to-clear bit in GLOBAL_STATUS needs 13 spare gates and
-one spare flop. A word of its own at 0x000C, cleared by a read, needs no gate
-in the port but a new decode of address 3 and a read term in bit 0, which
-came to about 15 gates. Both fit the groups around the host fan-out only
-with two groups farther north, so we kept the preferred bit 9.
-
-Cones and spares
-~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cone
-     - Function
-     - Cells
-     - Groups
-   * - port write filter
-     - a global write passes only at GLOBAL_STATUS (hwrite and not haddr[2]
-       into the global decode)
-     - inverter, nor
-     - 5
-   * - held bit, next state
-     - full or (held and not clear), clear = global write with data bit 9
-     - flop, 2 nor, 3 nand, inverter
-     - 8, 3, 6
-   * - held bit, reset
-     - the clk reset synchronizer's output and not ``test_mode``
-     - inverter, nor
-     - 2
-   * - GLOBAL_STATUS bit 9
-     - old read data or (select of word 1 and (held or full))
-     - 2 nor, and the idle inverter of bit 1
-     - 8, 0
-   * - CHIP_ID bit 1
-     - old read data or the select of word 0
-     - nand
-     - 0
-   * - CHIP_ID bit 0
-     - the word 0 term removed; the heads' drained bit gated by the word 1
-       select instead
-     - two pins moved, one to group 0's tie cell
-     - 0
-   * - IDCODE bits 28 and 29
-     - the capture term moved from bit 28 to bit 29
-     - four pins moved between two existing gates and two flops
-     - none
-
-The flop comes from group 8, whose flops all have another group within
-reach, so it gives all three gates as well. Groups 0, 2, 3, 5 and 6 give two
-gates each and keep a tied flop, buffer and gate. Groups 2 and 6 stand about
-650 and 490 um north of the host fan-out, so they take the reset and the
-clear, whose paths have most of the period to spare. The longest new net is
-the held bit's reset at 690 um. The 40 nets whose pins changed are routed
-again with their guides kept off TopMetal1, and the router moved the wires
-of 14 nets beside them.
-
-After the change, 10 groups count, at 0.99% of the cell area, and the
-farthest flop (629 with the new one) is 143.4 um from a group
-(``make check-layout-eco``).
-
-The top's fill script draws the metal fill of the changed layers again. Its
-Activ fill keeps clear of every instance of the top cell, the router's via
-cells among them, so it would move with the new vias; the ECO's GDS
-therefore takes the release's Activ and GatPoly fill back, shape for shape
-(``eco/rev2/keep_base_fill.py``), and the layer-by-layer comparison with the
-1.0 GDS finds only Via1 to Via4 and Metal2 to Metal5 changed
-(``make check-masks-eco``).
+* The identification values are in ``sdt_rev_pkg``, which only the TAP and
+  the global registers import. The partitions' files do not include it, so
+  the partition's netlist cannot depend on a revision. With the old constants
+  gone from ``sdt_pkg``, synthesis of ``sdt_head`` gives the 1.0 netlist byte
+  for byte, and its layout comes out equal to release 1.0's.
+* The accepted global write and the QUEUE_FULL logic are those of the ECO.
+* The QUEUE_FULL held bit is reset by the core's ``rst_n`` alone. In the ECO
+  it was a spare flop on no chain, so ``test_mode`` had to hold it in reset.
+  Laid out again, it is an ordinary scan flop on one of the top's chains.
