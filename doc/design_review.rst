@@ -244,8 +244,9 @@ and on the ECO's netlist in the ECO's sign-off run.
        global write still gets ERROR.
      - bench run merge: polls and writes with bit 9 = 0 leave the bit set, a
        clear while the queue is full leaves it set, a clear with room clears
-       it; bench run regs: OKAY for a GLOBAL_STATUS write, ERROR for the other
-       global words
+       it, and a clear placed in the last cycle at 256 before a chosen event
+       transfer leaves it set while one a cycle later clears it; bench run
+       regs: OKAY for a GLOBAL_STATUS write, ERROR for the other global words
    * - E2
      - serious
      - The cheapest mapping takes four nor gates from four groups 80 to 360 um
@@ -277,8 +278,9 @@ and on the ECO's netlist in the ECO's sign-off run.
        with QUEUE_FULL 0, because the flop sets one cycle later.
      - The bit reads as the held bit OR (queue level = 256).
      - bench run merge: back-to-back reads during the first fill, and reads
-       swept one ``hclk`` cycle at a time across the arrival that fills the
-       queue; a sweep is not certain to meet the exact cycle
+       placed at chosen ``clk`` offsets from the probe line's beat 0 until a
+       read that saw 256 has one at most a period earlier that saw 255; the
+       run fails if no read meets that cycle
    * - E5
      - minor
      - With ``evt_ready`` high the queue is bypassed, and two heads raising
