@@ -134,6 +134,13 @@ check-masks-bad: $(MASKS_BASE)
 	  echo "the comparison passed a shape added on TopMetal1"; false; fi
 	tail -n 1 build/masks/topmetal1_added.txt | grep -x "MASKS FAIL: not expected to differ: TopMetal1"
 
+# MUTANT PROOFS
+# Unit-level proofs that three of the top's surviving mutants change nothing
+# where their value is used (runs/top_mutants.rst).
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/mutant_proofs.py
+
 # SIMULATION
 # The bench's verdict is its last line, as the sign-off reads it.
 SIM_ARGS ?= +test=workload
