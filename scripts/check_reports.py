@@ -257,6 +257,173 @@ def check_power(path, level=None):
             "coverage": float(coverage.group(5)), "names": int(coverage.group(1)), "found": int(coverage.group(2))}
 
 
+# POWER AND CLOCK BASELINE
+BASELINE_SECTIONS = ["POWER AT TYPICAL", "CLOCK TREE AT SLOW", "REGISTER BITS", "END"]
+BASELINE_GROUPS = ["clock_network", "registers", "clock_gates", "logic", "srams"]
+CLOCK_LINES = ["insertion", "path skew", "report_clock_skew", "levels", "wire", "cells total"]
+
+
+def near(first, second, tolerance):
+    return abs(first - second) <= tolerance
+
+
+def check_baseline(path, level=None):
+    sections = split_sections(path, BASELINE_SECTIONS)
+    head = header(
+        path,
+        sections["header"],
+        r"power and clock baseline of (\S+), mode (\S+)",
+        {
+            "database": rf"database ({PATH}), written [\d-]+ [\d:]+",
+            "parasitics": rf"parasitics ({PATH}), written [\d-]+ [\d:]+",
+            "constraints": rf"constraints ({PATH})",
+            "library": rf"library (typ|slow) ({PATH}), written [\d-]+ [\d:]+",
+            "activity": rf"activity ({PATH}), written ([\d-]+ [\d:]+)",
+            "coverage": rf"activity of (\d+) names, (\d+) found in the design, (\d+) of (\d+) cell pins annotated \(({NUMBER})%\)",
+            "partitions": rf"partitions (.+) at ({NUMBER}) mW each, from ({PATH}), written [\d-]+ [\d:]+",
+        },
+        ["database", "parasitics", "constraints", "library", "activity", "coverage"],
+    )
+    if level is not None and head["title"].group(1) != level:
+        raise ReportError(f"{path}: level is {head['title'].group(1)}, expected {level}")
+    corners = {found.group(1) for found in head["library"]}
+    if corners != {"typ", "slow"}:
+        raise ReportError(f"{path}: libraries of {sorted(corners)}, expected typ and slow")
+
+    # Every row adds up across, every column down, and the level's own rows
+    # to the timer's total of the same session.
+    entries = sections["POWER AT TYPICAL"]
+    if len(entries) < 3:
+        raise ReportError(f"{path}: the power section is cut short")
+    match(path, entries[0], r"group +cells +internal_mw +switching_mw +leakage_mw +total_mw +share_pct")
+    rows = {}
+    lines = {}
+    for entry in entries[1:-2]:
+        found = match(path, entry, rf"(\S+) +(\d+) +({NUMBER}) +({NUMBER}) +({NUMBER}) +({NUMBER}) +({NUMBER})")
+        name = found.group(1)
+        rows[name] = [int(found.group(2))] + [float(value) for value in found.groups()[2:]]
+        lines[name] = entry[0]
+        cells, internal, switching, leakage, total, share = rows[name]
+        # The partitions row is a count times figures rounded in another report.
+        rounding = 0.00025 * (1 + (rows["partitions"][0] if "partitions" in rows else 0))
+        if not near(internal + switching + leakage, total, rounding):
+            raise ReportError(f"{path}:{entry[0]}: {name} internal, switching and leakage add up to "
+                              f"{internal + switching + leakage:.4f} mW, the row says {total:.4f} mW")
+    own = BASELINE_GROUPS + (["partition_nets"] if "partition_nets" in rows else [])
+    expected = own + (["partitions"] if "partitions" in head else []) + ["total"]
+    if list(rows) != expected:
+        raise ReportError(f"{path}: power groups {list(rows)}, expected {expected}")
+    parts = expected[:-1]
+    if sum(rows[name][0] for name in parts) != rows["total"][0]:
+        raise ReportError(f"{path}:{lines['total']}: the cells of the groups do not add up to the total")
+    for column, label in ((1, "internal"), (2, "switching"), (3, "leakage"), (4, "total")):
+        summed = sum(rows[name][column] for name in parts)
+        if not near(summed, rows["total"][column], 0.0001 * len(parts) + 0.00005):
+            raise ReportError(f"{path}:{lines['total']}: the groups' {label} power adds up to {summed:.4f} mW, "
+                              f"the total says {rows['total'][column]:.4f} mW")
+    if rows["total"][4] <= 0:
+        raise ReportError(f"{path}: no power")
+    if not near(sum(rows[name][5] for name in parts), 100.0, 0.05 * len(parts)):
+        raise ReportError(f"{path}: the shares do not add up to 100%")
+    timer = match(path, entries[-2], rf"timer total ({NUMBER}) mW for the level's own cells: internal ({NUMBER}), "
+                                     rf"switching ({NUMBER}), leakage ({NUMBER}) mW")
+    for column, label in ((4, "total"), (1, "internal"), (2, "switching"), (3, "leakage")):
+        summed = sum(rows[name][column] for name in own)
+        figure = float(timer.group(1 if column == 4 else column + 1))
+        if not near(summed, figure, 0.0001 * len(own) + 0.00005):
+            raise ReportError(f"{path}:{entries[-2][0]}: the level's own groups give {summed:.4f} mW of {label} power, "
+                              f"the timer {figure:.4f} mW")
+    groups = match(path, entries[-1], rf"timer groups clock ({NUMBER}), sequential ({NUMBER}), "
+                                      rf"combinational ({NUMBER}), macro ({NUMBER}) mW")
+    if not near(sum(float(value) for value in groups.groups()), float(timer.group(1)), 0.001):
+        raise ReportError(f"{path}:{entries[-1][0]}: the timer's groups do not add up to its total")
+    if "partitions" in head:
+        each = float(head["partitions"][0].group(2))
+        count = len(head["partitions"][0].group(1).split(", "))
+        if rows["partitions"][0] != count or not near(rows["partitions"][4], each * count, 0.0001 * count + 0.00005):
+            raise ReportError(f"{path}:{lines['partitions']}: the partitions row is not {count} times {each} mW")
+        source = Path(head["partitions"][0].group(3))
+        if source.is_file():
+            inner = check_baseline(source)
+            if not near(inner["rows"]["total"][4], each, 0.00005):
+                raise ReportError(f"{path}: the partitions count at {each} mW each, {source} gives "
+                                  f"{inner['rows']['total'][4]:.4f} mW")
+
+    clocks = {}
+    patterns = {
+        "insertion": rf"(\S+) insertion ({NUMBER}) mean ({NUMBER}) to ({NUMBER}) ns at (\d+) register and (\d+) "
+                     rf"SRAM clock pins, spread ({NUMBER}) ns",
+        "partition pins": rf"(\S+) partition clock pins (\d+), arrival ({NUMBER}) mean ({NUMBER}) to ({NUMBER}) ns, "
+                          rf"without the partitions' own tree",
+        "path skew": rf"(\S+) path skew (?:({NUMBER}) to ({NUMBER}) ns over (\d+) register paths|none, no register path "
+                     rf"within the clock)",
+        "report_clock_skew": rf"(\S+) report_clock_skew setup ({NUMBER}|none) ns",
+        "levels": r"(\S+) levels (\d+) from the source to the deepest register or SRAM",
+        "wire": rf"(\S+) wire ({NUMBER}) um on (\d+) of (\d+) nets",
+        "cells total": rf"(\S+) cells total (\d+) area ({NUMBER}) um2",
+        "cells": rf"(\S+) cells (\S+) (\d+) area ({NUMBER}) um2",
+    }
+    for entry in sections["CLOCK TREE AT SLOW"]:
+        if re.fullmatch(r"\S+ reaches no register", entry[1]):
+            continue
+        for kind, pattern in patterns.items():
+            found = re.fullmatch(pattern, entry[1])
+            if found:
+                break
+        else:
+            raise ReportError(f"{path}:{entry[0]}: unparsed line: {entry[1]}")
+        clock = clocks.setdefault(found.group(1), {"cells": []})
+        if kind == "cells":
+            clock["cells"].append((int(found.group(3)), float(found.group(4))))
+            continue
+        if kind in clock:
+            raise ReportError(f"{path}:{entry[0]}: a second {kind} line for {found.group(1)}")
+        clock[kind] = (entry[0], found)
+    if not clocks:
+        raise ReportError(f"{path}: no clock reaches a register")
+    for name, clock in clocks.items():
+        for kind in CLOCK_LINES:
+            if kind not in clock:
+                raise ReportError(f"{path}: clock {name} has no {kind} line")
+        number, found = clock["insertion"]
+        early, mean, late, spread = (float(found.group(index)) for index in (2, 3, 4, 7))
+        if not early <= mean <= late or not near(late - early, spread, 0.0015):
+            raise ReportError(f"{path}:{number}: the insertion figures of {name} do not fit together")
+        number, found = clock["wire"]
+        if int(found.group(3)) > int(found.group(4)) or (float(found.group(2)) > 0) != (int(found.group(3)) > 0):
+            raise ReportError(f"{path}:{number}: the routed wire of {name} does not fit its nets")
+        number, found = clock["cells total"]
+        count = sum(cells for cells, _ in clock["cells"])
+        area = sum(area for _, area in clock["cells"])
+        if count != int(found.group(2)) or not near(area, float(found.group(3)), 0.01 * max(1, len(clock["cells"]))):
+            raise ReportError(f"{path}:{number}: the cells of {name} add up to {count} and {area:.2f} um2")
+        if count and int(clock["levels"][1].group(2)) == 0:
+            raise ReportError(f"{path}: {name} has cells but no level")
+
+    entries = sections["REGISTER BITS"]
+    if [line for _, line in entries] == ["no register"]:
+        bits = {}
+    else:
+        if len(entries) != 6:
+            raise ReportError(f"{path}: the register section has {len(entries)} lines, expected 6")
+        total = int(match(path, entries[0], r"registers (\d+) bits, (\d+) latches among them").group(1))
+        bits = {"registers": total}
+        for entry, key in zip(entries[1:5], ("gate", "multiplexer", "both", "neither")):
+            label = {"gate": "a clock gate", "multiplexer": "an enable multiplexer", "both": "both",
+                     "neither": "neither"}[key]
+            found = match(path, entry, rf"behind {label} (\d+) bits \(({NUMBER})%\)")
+            bits[key] = int(found.group(1))
+            if total and not near(100.0 * bits[key] / total, float(found.group(2)), 0.051):
+                raise ReportError(f"{path}:{entry[0]}: {bits[key]} of {total} bits is not {found.group(2)}%")
+        match(path, entries[5], r"enable multiplexers looked for within \d+ levels, \d+ cells and \d+ inputs of D")
+        if bits["both"] > min(bits["gate"], bits["multiplexer"]) or \
+                bits["neither"] != total - bits["gate"] - bits["multiplexer"] + bits["both"]:
+            raise ReportError(f"{path}: the register bits do not add up")
+    if sections["END"]:
+        raise ReportError(f"{path}: text after the END section")
+    return {"rows": rows, "clocks": clocks, "bits": bits}
+
+
 def check_picture(path):
     if not path.is_file():
         raise ReportError(f"{path} is missing")
@@ -335,6 +502,9 @@ parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 single = commands.add_parser("timing")
 single.add_argument("reports", nargs="+", type=Path)
+baseline = commands.add_parser("baseline")
+baseline.add_argument("--level")
+baseline.add_argument("reports", nargs="+", type=Path)
 whole = commands.add_parser("summary")
 whole.add_argument("--modes", nargs="+", required=True)
 whole.add_argument("--corners", nargs="+", required=True)
@@ -347,6 +517,10 @@ try:
         for report in arguments.reports:
             result = check_timing(report)
             print(f"{report}: setup {result['summary']['setup_wns']:.3f} ns, hold {result['summary']['hold_wns']:.3f} ns")
+    elif arguments.command == "baseline":
+        for report in arguments.reports:
+            result = check_baseline(report, arguments.level)
+            print(f"{report}: {result['rows']['total'][4]:.4f} mW, clocks {', '.join(result['clocks'])}")
     else:
         levels = []
         for item in arguments.levels:
