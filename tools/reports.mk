@@ -93,3 +93,42 @@ check-reports-bad:
 	if python3 scripts/check_reports.py timing tests/cases/reports_timing_cut.rpt > $(REPORT_DIR)/check_bad/timing.log 2>&1; then \
 	  echo "the report check passed a cut report"; false; fi
 	grep -F "REPORT FAIL tests/cases/reports_timing_cut.rpt: section 'CLOCKS' is missing" $(REPORT_DIR)/check_bad/timing.log
+
+# POWER AND CLOCK BASELINE
+# Power by group on the workload at the typical corner, the clock trees at
+# the slow corner and the register bits behind clock gates and enable
+# multiplexers, for each level's routed database. The slow session runs
+# first and the typical one joins its sections into the report. The top's
+# partition views are read but not named as inputs, so that no view is
+# remade from here.
+baseline_libs_sdt_head = $(call view_libs,$(1))
+baseline_libs_shimla_sdt = $(call view_libs,$(1)) $(call flat_queue,$(1)) $(call report_views_shimla_sdt,$(1))
+baseline_partition_shimla_sdt = $(REPORT_DIR)/sdt_head/baseline.rpt
+
+define baseline_level
+$(REPORT_DIR)/$(1)/baseline_slow.part: $(report_db_$(1)) $(report_spef_$(1)) $(call view_libs,slow) \
+    $(call layout_constraints,$(1)) flow/reports/baseline.tcl $(REPORT_DIR)/$(1)/config.tcl
+	$$(call report_session,$(1),flow/reports/baseline.tcl,baseline_slow,\
+	  REPORT_CORNER=slow REPORT_LIBS="$(call baseline_libs_$(1),slow)" REPORT_FILE=$$@)
+
+$(REPORT_DIR)/$(1)/baseline.rpt: $(REPORT_DIR)/$(1)/baseline_slow.part $(call view_libs,typ) \
+    $(call report_activity,$(1)) $(baseline_partition_$(1)) scripts/check_reports.py
+	$$(call report_session,$(1),flow/reports/baseline.tcl,baseline_typ,\
+	  REPORT_CORNER=typ REPORT_LIBS="$(call baseline_libs_$(1),typ)" REPORT_ACTIVITY=$(call report_activity,$(1)) \
+	  REPORT_SLOW_PART=$$< REPORT_PARTITION_BASELINE=$(baseline_partition_$(1)) REPORT_FILE=$$@.new)
+	python3 scripts/check_reports.py baseline --level $(1) $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call baseline_level,$(level))))
+
+.PHONY: baseline check-baseline-bad
+baseline: $(foreach level,$(LAYOUT_LEVELS),$(REPORT_DIR)/$(level)/baseline.rpt)
+	@for report in $^; do echo "$$report"; sed -n '/^## POWER/,/^timer total/p' $$report; done
+
+# The check must fail on a baseline whose clock network row does not add up.
+check-baseline-bad:
+	mkdir -p $(REPORT_DIR)/check_bad
+	if python3 scripts/check_reports.py baseline tests/cases/reports_baseline_unbalanced.rpt > $(REPORT_DIR)/check_bad/baseline.log 2>&1; then \
+	  echo "the baseline check passed a report that does not add up"; false; fi
+	grep -F "REPORT FAIL tests/cases/reports_baseline_unbalanced.rpt:18: clock_network internal, switching and leakage add up to 10.8748 mW, the row says 9.8748 mW" \
+	  $(REPORT_DIR)/check_bad/baseline.log
