@@ -165,8 +165,9 @@ Known weaknesses:
   kit's Magic extraction styles. The flow's own extraction counts each cut at
   the technology LEF's 2 ohm, under the kit's nominal 9 ohm.
 - The layout reports' power (28.2 mW a partition) is lower than the
-  sign-off's 39.16 mW, because the two timers count the scan flops'
-  unconditioned clock-pin power differently; the table gives the sign-off's.
+  sign-off's 39.16 mW, because the sign-off's timer adds the scan flops'
+  unconditioned clock-pin power to the conditioned one (`runs/power_baseline.rst`);
+  the table gives the sign-off's.
 - The BIST and TAP run with the routed delays leaves out the top's wires into
   the partitions' pins (at most 0.118 ns), which flat timing covers.
 - The partition's fill hands only the left-over parts of filled polygons to
@@ -228,6 +229,7 @@ the step each one runs. `build/` holds every result.
 | `make check-layout-top`, `make check-layout-head`, `make flat-timing-top`, `make check-dft` | the layout checks (outline and utilization, decap, spares, skew and insertion), flat timing, and the scan, four-state and BIST simulations |
 | `make check-bist-sdf` | the BIST and TAP bench on the final netlists with the routed delays, slow and fast |
 | `make reports` | timing of every mode at slow and fast, power by group and static IR drop with a drop map, both levels, into `build/reports` |
+| `make baseline` | power by clock network, registers, clock gates, logic and SRAMs, the clock trees and the register bits behind clock gates and enable multiplexers, both levels, into `build/reports/<level>/baseline.rpt` (`runs/power_baseline.rst`) |
 | `make handoff` | the hand-off set of each level into `build/handoff/<level>`, and revision 2's into `build/handoff/shimla_sdt_rev2` (see `doc/integration.rst`, Hand-off views and Revision 2) |
 | `make unit-sizes` | every unit synthesized alone, and cells by unit and by kind as placed |
 | `make signoff` | every level and the revision 2 ECO through the flow, the own checks, the sign-off command on each level and on the ECO, the reports and the hand-off views, revision 2's included (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
