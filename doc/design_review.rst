@@ -257,21 +257,25 @@ and on the ECO's netlist in the ECO's sign-off run.
        within 150 um: group 8, whose flops all have another group, gives its
        flop and three gates, and five groups give two gates each. The layout
        check reads the list of used spares, with a bad case.
-     - ``make check-layout-eco`` (10 groups, 0.99%, farthest flop 143.4 um)
-       and ``make check-layout-eco-bad`` (fails without the list, and with
-       group 0's last gate taken); the ECO's sign-off run
+     - release 1.1 (tag ``v1.1``): ``make check-layout-eco`` (10 groups,
+       0.99%, farthest flop 143.4 um) and ``make check-layout-eco-bad``
+       (fails without the list, and with group 0's last gate taken); the
+       ECO's sign-off run. Revision 3 is laid out again and uses no spare.
    * - E3
      - minor
      - The spare flop, reset only by the core reset, runs free during shift
        and is off every chain, so capture reads an unknown into the read
        data.
-     - The flop is held in reset while ``test_mode`` is 1 (its reset is the
-       core reset AND NOT ``test_mode``), as the TAP's flops off the chains
-       are.
-     - ``make check-dft-eco``: the capture check from power-up in test mode
-       reads all 34 response flops known, the scan shift and four-state
-       checks pass on the ECO's netlist; ``make check-dft-eco-bad`` fails on
-       ``rsp_rdata[9]`` with the flop's reset tied high
+     - In release 1.1 the flop is held in reset while ``test_mode`` is 1
+       (its reset is the core reset AND NOT ``test_mode``), as the TAP's
+       flops off the chains are. In revision 3 the top is laid out again and
+       the flop is an ordinary scan flop on one of the top's chains, reset by
+       the core reset alone.
+     - release 1.1 (tag ``v1.1``): ``make check-dft-eco`` and
+       ``make check-dft-eco-bad``. Revision 3: ``make check-dft`` shifts
+       every chain of the routed top, this flop's included, and runs the
+       four-state reset check; bench run merge checks that ``test_mode``
+       leaves the held bit set
    * - E4
      - minor
      - A read in the cycle in which the queue first holds 256 shows level 256
