@@ -35,6 +35,7 @@
   "bench": {
     "top": "shimla_sdt_tb",
     "files": [
+      "rtl/sdt_rev_pkg.sv",
       "rtl/sdt_ahb_port.sv",
       "rtl/sdt_host_fanout.sv",
       "rtl/sdt_event_merge.sv",
