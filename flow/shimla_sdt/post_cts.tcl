@@ -34,6 +34,14 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# Timing repair removes buffers on paths with slack to spare, these among
+# them, so they are kept out of its reach.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 repair_timing_helper
 detailed_placement
