@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it. R1 to R15 are the findings of that review. R16 to R20 were found later, in
 a further reading of the plan. E1 to E5 are the findings of a review of the
 revision 2 change request (a metal-only ECO of the top), made before its
-mapping onto the spares; they are in the second table. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
+mapping onto the spares; they are in the second table. B1 to B3, in the
+third table, were found in the bench before it was frozen for the power and
+area release. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
 at the ports, in the interface specification (Shimla-SDT interface). No
 requirement was eased.
 
@@ -221,9 +223,9 @@ of both levels; the README gives their figures and the runs that made them.
 Revision 2 ECO
 --------------
 
-The bench runs named here are those of the revision 2 bench
-(``eco/rev2/tb.patch`` on the released bench), which pass on the patched RTL
-and on the ECO's netlist in the ECO's sign-off run.
+In release 1.1 the bench runs named here were those of the revision 2 bench
+(``eco/rev2/tb.patch`` at the tag ``v1.1``). Main's bench carries them, and
+the last column names the revision 3 bench runs where they changed.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +295,65 @@ and on the ECO's netlist in the ECO's sign-off run.
        that DROP_COUNT alone reports lost events.
      - interface specification, section Revision 2; bench run merge: drops
        with ``evt_ready`` high and QUEUE_FULL at 0
+
+Bench before the freeze
+-----------------------
+
+These findings concern the bench, not the design. Each was found in the top's
+bench of revision 2 and is covered in main's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - serious
+     - The workload run's guard (every head reports an event and misses a
+       mark) failed with ``+seed=2``: head 1's random band never crossed its
+       threshold in 12 lines, in the model as in the RTL. The power figures
+       are taken from this run, so its stimulus must not depend on a seed.
+     - Each head's first band is placed on labels no lower than its depth
+       plus the noise, with the depth computed from the head's DEFICIT_ON,
+       LEAK and the resampling weights as the smallest that must cross
+       within the 12 lines (90, and 100 for head 1). Each head leaves one
+       zone mark unprinted, at a random zone from 2 to 61, with no peak in
+       that zone's capture window, so the zone must count a miss. Line rate,
+       random labels and combs are as before.
+     - bench run workload, which fails if a head reports no event or misses
+       fewer marks than lines; seeds 1 to 8 each passed once
+       (``runs/bench_baseline.rst``)
+   * - B2
+     - moderate
+     - Two QUEUE_FULL cases (E4's read in the first cycle at 256, and a
+       clear in a cycle in which the queue is full) were met by sweeps that
+       were likely but not certain to hit their cycle, and the clear sweep
+       could not fail on a design in which a clear beats a full queue.
+     - The reads and clears are placed on chosen ``hclk`` edges at measured
+       ``clk`` offsets. A read counts as meeting the first cycle at 256 only
+       when a read at most one period earlier saw 255. The clear is aimed at
+       the last cycle at 256 before a released transfer, where a clear that
+       wins would show, and a clear one period later must clear the bit.
+     - bench run merge, which prints the step that met each case and fails
+       if none met it
+   * - B3
+     - minor
+     - Partition control mutant 106 (the zone tracker's ready register
+       left out of its busy term) survives the top's bench. DRAINED could
+       rise while a last comb peak is still being decided.
+     - A line with every zone mark left out ends in peaks beyond zone 63's
+       capture window, and a BIST start is swept one ``clk`` cycle at a
+       time across the rise of DRAINED, with MISS_COUNT and MARK_COUNT read
+       while BIST runs. With the mutant, the start is accepted five cycles
+       earlier than in the design, but with the same counts: only a peak
+       that no zone accepts can be left in the ready register, and it
+       changes MISS_COUNT alone before any access reaches the head. The
+       specification does not give DRAINED's cycle, so the mutant stays a
+       survivor (README, Known weaknesses).
+     - bench run marks (``late_peak_checks``), which fails if the starts do
+       not straddle the rise of DRAINED or if the counts lag
+
