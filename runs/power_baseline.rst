@@ -9,11 +9,12 @@ workload's activity from the sign-off's run of the bench on the final
 netlist. Each report names these inputs with their dates, and the report
 check must pass it before it stands.
 
-The figures below are those of the databases written on 2026-12-23 at 11:55
-(``sdt_head``) and 11:58 (``shimla_sdt``), with the activity of 12:59 and
-13:16. We ran ``make baseline REPORT_DIR=build/baseline/reports`` at 32db580
-and ``make check-baseline-bad``, which passed. The later release will rerun
-the target on its own layouts.
+The figures below are those of revision 3 on main: ``make baseline`` in the
+clone of the sign-off record (``runs/revision_3.rst``), on the partition's
+database of 2026-12-23 16:10 (equal to release 1.0's) and the top's of
+18:24, with the activity of the whole runs at 19:01 (``sdt_head``) and 19:22
+(``shimla_sdt``). ``make check-baseline-bad`` passed. The later release will
+rerun the target on its own layouts.
 
 What the report holds
 ---------------------
@@ -54,48 +55,48 @@ Power at typical on the workload, in mW:
    * - Clock network
      - 1639
      - 10.8748
-     - 334
-     - 1.9262
+     - 319
+     - 1.9423
    * - Registers
      - 6555
-     - 13.0430
+     - 13.0404
      - 639
-     - 1.3787
+     - 1.3802
    * - Clock gates
      - 43
      - 0.0826
      - 3
-     - 0.0055
+     - 0.0056
    * - Logic
      - 125174
-     - 0.7506
-     - 91327
-     - 0.2002
+     - 0.7490
+     - 91215
+     - 0.1986
    * - SRAMs
      - 4
-     - 3.4242
+     - 3.4235
      - 1
      - 0.2437
    * - Partition nets
      -
      -
      - 4
-     - 0.0011
+     - 0.0015
    * - Level's own total
      -
-     - 28.1753
+     - 28.1703
      -
-     - 3.7553
-   * - Partitions (4 x 28.1753)
+     - 3.7718
+   * - Partitions (4 x 28.1703)
      -
      -
      - 4
-     - 112.7012
+     - 112.6812
    * - Chip
      -
      -
      -
-     - 116.4565
+     - 116.4530
 
 Clock trees at slow (late arrivals of the rising edge):
 
@@ -122,33 +123,33 @@ Clock trees at slow (late arrivals of the rising edge):
      - 197.3 mm
    * - top clk
      - 449 registers, 2 SRAM pins
-     - 3.109 / 3.179 / 3.360
-     - 0.251
-     - -0.100 to 0.087 (787 paths)
-     - 2.791
-     - 31
-     - 242, 3032 um2
-     - 19.6 mm
+     - 3.470 / 3.518 / 3.631
+     - 0.162
+     - -0.089 to 0.090 (858 paths)
+     - 2.739
+     - 33
+     - 215, 3014 um2
+     - 18.3 mm
    * - top hclk
      - 108 registers
-     - 0.698 / 0.712 / 0.723
-     - 0.025
-     - -0.025 to 0.022 (202 paths)
-     - 0.312
+     - 0.582 / 0.592 / 0.610
+     - 0.028
+     - -0.021 to 0.019 (202 paths)
+     - 0.319
      - 6
-     - 31, 484 um2
-     - 2.7 mm
+     - 34, 521 um2
+     - 2.8 mm
    * - top tck
      - 82 registers
-     - 1.472 / 1.510 / 1.529
-     - 0.057
-     - -0.013 to 0.056 (151 paths)
-     - 0.383
+     - 1.251 / 1.302 / 1.323
+     - 0.072
+     - -0.064 to 0.072 (151 paths)
+     - 0.347
      - 21
-     - 64, 831 um2
-     - 5.7 mm
+     - 73, 827 um2
+     - 5.4 mm
 
-The top's four partition clock pins see clk at 0.755 to 1.067 ns, without
+The top's four partition clock pins see clk at 1.125 to 1.155 ns, without
 the partitions' own tree. The partition's tree holds 689 ``sg13g2_buf_4``,
 306 ``sg13g2_buf_8``, 243 ``sg13g2_inv_4``, 157 ``sg13g2_inv_8``, 128
 ``sg13g2_inv_2``, 43 ``sg13g2_slgcp_1`` and 116 smaller or larger cells.
@@ -173,9 +174,9 @@ Register bits:
    * - ``shimla_sdt`` own
      - 639
      - 15 (2.3%)
-     - 454 (71.0%)
+     - 453 (70.9%)
      - 15 (2.3%)
-     - 185 (29.0%)
+     - 186 (29.1%)
 
 Do the figures make sense
 -------------------------
@@ -211,8 +212,10 @@ pair is a clock gating check::
 
 The gate's clock pin sits part way down the tree, so its arrival is early by
 design. The timer also adds the uncertainty and takes late launch against
-early capture. At the top the 2.791 ns pairs a register with ``u_head0/clk``
-at 0.683 ns. With ``-include_internal_latency`` the same pair reads 0.749 ns.
+early capture. At the top it reads 2.739 ns, from a register paired with a
+partition's clock pin, whose arrival leaves out the partition's own tree; on
+the release 1.0 top such a pair read 0.749 ns with
+``-include_internal_latency``, which was not taken again here.
 The path skew in the baseline counts register pairs only, with the same
 (late) arrival at both ends.
 
@@ -220,7 +223,10 @@ Partition power: 28.2 mW here, 39.16 mW at sign-off
 ---------------------------------------------------
 
 The two figures come from different timers, and nearly all of the difference
-is in the scan flops' clock-pin power. We took the partition's power in four
+is in the scan flops' clock-pin power. This comparison was made on the
+partition's layout as it is now (equal to release 1.0's) with the earlier
+workload's activity, against the sign-off's release 1.0 figure; revision 3's
+whole run gives 39.152 mW. We took the partition's power in four
 sessions of our own, each with the same activity table, and compared it
 with the sign-off's power check on the same layout. The sign-off itself was
 not run.

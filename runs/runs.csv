@@ -23,3 +23,7 @@ release,2026-12-23,71e731e,sign-off,0.858,0.00,0.034,0,0,1145826,"signoff run --
 release,2026-12-23,71e731e,sign-off,0.958,0.00,0.080,0,0,9079482,"signoff run --release on shimla_sdt in the same clone: SIGNOFF PASS, 31 passed, record within 2%"
 eco-rev2,2026-12-23,54c8b5b,sign-off,0.957,0.00,0.080,0,0,9079482,"make signoff in the working tree: shimla_sdt-rev2 SIGNOFF PASS (31 passed), 0 cells added/removed/moved/resized, 54 nets rerouted, masks Via1-Via4 and Metal2-Metal5; sdt_head and shimla_sdt PASS with the 1.0 DEF and GDS rebuilt"
 release,2026-12-23,45208b9,sign-off,0.957,0.00,0.080,0,0,9079482,"make release in the working tree: sdt_head 30 passed, shimla_sdt 31 passed, shimla_sdt-rev2 32 passed, all SIGNOFF PASS"
+route-shimla_sdt,2026-12-23,c54ee09,GDS,0.979,0.00,0.089,0,,,"revision 3 top laid out again from the RTL in a clean clone; whole run fails port_buffers on bsr_tdo (timing repair removed its buffer) and drc ends with signal 9 beside other runs; partition DEF and GDS equal to release 1.0"
+route-shimla_sdt,2026-12-23,9a2ec67,GDS,0.979,0.00,0.092,0,0,,"port buffers dont_touch; make gds-top from the clock tree stage, bsr_tdo buffered"
+signoff-record,2026-12-23,de45ac4,sign-off,0.858,0.00,0.034,0,0,,"same clone, make signoff SIGNOFF_FLAGS=--record, 67 min; sdt_head SIGNOFF PASS, 29 passed, 39.15 mW, mutants 26 of 30 and 18 of 20 by the top's bench"
+signoff-record,2026-12-23,de45ac4,sign-off,0.979,0.00,0.092,0,0,,"same run; shimla_sdt SIGNOFF PASS, 30 passed, 161.5 mW, IR 0.351%, mutants 26 of 30 and 15 of 20; flat timing +0.854 / +0.068 ns"

@@ -8,36 +8,22 @@ sdt_head,exceptions,10
 sdt_head,hold_slack_ns,0.033781
 sdt_head,max_delays_ns,4.35
 sdt_head,period_ns,8.695
-sdt_head,power_mw,39.1599
+sdt_head,power_mw,39.1523
 sdt_head,setup_slack_ns,0.858327
 sdt_head,synth_cells,31333
 sdt_head,timed_endpoints,56244
 sdt_head,wire_length_um,2.13321e+06
 shimla_sdt,bench_line_cycles,1088
-shimla_sdt,cell_area_um2,82074.4
+shimla_sdt,cell_area_um2,81457.5
 shimla_sdt,core_area_um2,1.0536e+07
 shimla_sdt,die_area_um2,1.09321e+07
-shimla_sdt,excepted_endpoints,3216
+shimla_sdt,excepted_endpoints,3172
 shimla_sdt,exceptions,25
-shimla_sdt,hold_slack_ns,0.080014
+shimla_sdt,hold_slack_ns,0.09158
 shimla_sdt,max_delays_ns,83.045
 shimla_sdt,period_ns,8.695
-shimla_sdt,power_mw,161.518
-shimla_sdt,setup_slack_ns,0.958011
-shimla_sdt,synth_cells,2662
-shimla_sdt,timed_endpoints,8496
-shimla_sdt,wire_length_um,1.33509e+06
-shimla_sdt-rev2,bench_line_cycles,1088
-shimla_sdt-rev2,cell_area_um2,82074.4
-shimla_sdt-rev2,core_area_um2,1.0536e+07
-shimla_sdt-rev2,die_area_um2,1.09321e+07
-shimla_sdt-rev2,excepted_endpoints,3216
-shimla_sdt-rev2,exceptions,25
-shimla_sdt-rev2,hold_slack_ns,0.079638
-shimla_sdt-rev2,max_delays_ns,83.045
-shimla_sdt-rev2,period_ns,8.695
-shimla_sdt-rev2,power_mw,161.519
-shimla_sdt-rev2,setup_slack_ns,0.956557
-shimla_sdt-rev2,synth_cells,2649
-shimla_sdt-rev2,timed_endpoints,8502
-shimla_sdt-rev2,wire_length_um,1.34e+06
+shimla_sdt,power_mw,161.512
+shimla_sdt,setup_slack_ns,0.979358
+shimla_sdt,synth_cells,2651
+shimla_sdt,timed_endpoints,8484
+shimla_sdt,wire_length_um,1.3788e+06
