@@ -8,3 +8,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common/margins.sdc
 source flow/constraints/sdt_head/ports.sdc
+source flow/constraints/sdt_head/reset.sdc

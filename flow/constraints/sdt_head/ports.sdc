@@ -27,9 +27,3 @@ set_input_delay {*}$outside -max 4.5 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-
-# RESET
-# rst_n is asynchronous to clk. We bound it to half a period, which leaves the
-# other half to the top's distribution, and give it no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4.35
-set_false_path -hold -from [get_ports rst_n]

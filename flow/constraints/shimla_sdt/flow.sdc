@@ -11,7 +11,23 @@ source flow/constraints/shimla_sdt/scan_idle.sdc
 
 # TEST MODE
 # test_mode is set before a test starts and held while the clocks run, and
-# every sign-off mode fixes it by case analysis. For repair we bound it to the
-# shift period instead of a budget, and drop its hold check.
-set_max_delay 40.0 -from [get_ports test_mode]
+# every sign-off mode fixes it by case analysis. Here it keeps its port budget
+# and loses only its hold check. A looser bound would be an exception on every
+# register's clear, through the reset bypasses, and synthesis leaves the
+# enables of registers behind such a clear as multiplexers.
 set_false_path -hold -from [get_ports test_mode]
+
+# RESETS
+# The sign-off modes bound each reset as an asynchronous input (resets.sdc).
+# For synthesis and repair each is a port with the same bound against its own
+# clock, so that the clears count as timed. Their assertion has no hold check.
+set reset_core [at_mean_arrival clk]
+set reset_fabric [at_mean_arrival hclk]
+set reset_jtag [at_mean_arrival tck]
+set_input_delay {*}$reset_core -max 4.35 [get_ports rst_n]
+set_input_delay {*}$reset_core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$reset_fabric -max 5.0 [get_ports hresetn]
+set_input_delay {*}$reset_fabric -min 0.0 [get_ports hresetn]
+set_input_delay {*}$reset_jtag -max 25.0 [get_ports trst_n]
+set_input_delay {*}$reset_jtag -min 0.0 [get_ports trst_n]
+set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]

@@ -10,4 +10,5 @@ set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common/margins.sdc
 source flow/constraints/shimla_sdt/ports.sdc
+source flow/constraints/shimla_sdt/resets.sdc
 source flow/constraints/shimla_sdt/scan_idle.sdc
