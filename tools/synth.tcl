@@ -44,7 +44,11 @@ if {$level eq "shimla_sdt"} {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1
+
+# A gate drives its registers directly, so sets are split at seven bits, which
+# load sg13g2_slgcp_1 to about 30 fF with their wire. Smaller sets than four
+# keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 7
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff -read_dir flow/constraints $constraints
