@@ -258,7 +258,7 @@ def check_power(path, level=None):
 
 
 # POWER AND CLOCK BASELINE
-BASELINE_SECTIONS = ["POWER AT TYPICAL", "CLOCK TREE AT SLOW", "REGISTER BITS", "END"]
+BASELINE_SECTIONS = ["POWER AT TYPICAL", "CLOCK TREE AT SLOW", "REGISTER BITS", "MULTIPLEXED GROUPS", "END"]
 BASELINE_GROUPS = ["clock_network", "registers", "clock_gates", "logic", "srams"]
 CLOCK_LINES = ["insertion", "path skew", "report_clock_skew", "levels", "wire", "cells total"]
 
@@ -419,9 +419,24 @@ def check_baseline(path, level=None):
         if bits["both"] > min(bits["gate"], bits["multiplexer"]) or \
                 bits["neither"] != total - bits["gate"] - bits["multiplexer"] + bits["both"]:
             raise ReportError(f"{path}: the register bits do not add up")
+
+    entries = sections["MULTIPLEXED GROUPS"]
+    if not entries:
+        raise ReportError(f"{path}: the multiplexed groups section is empty")
+    groups = {}
+    for entry in entries[:-1]:
+        found = match(path, entry, r"(\S+) (\d+) bits")
+        if int(found.group(2)) < 32 or found.group(1) in groups:
+            raise ReportError(f"{path}:{entry[0]}: group {found.group(1)} is listed twice or under 32 bits")
+        groups[found.group(1)] = int(found.group(2))
+    listed = int(match(path, entries[-1], r"(\d+) groups of 32 bits or more").group(1))
+    if listed != len(groups):
+        raise ReportError(f"{path}:{entries[-1][0]}: {len(groups)} groups listed, the count says {listed}")
+    if bits and sum(groups.values()) > bits["multiplexer"] - bits["both"]:
+        raise ReportError(f"{path}: the groups hold more bits than stand behind a multiplexer alone")
     if sections["END"]:
         raise ReportError(f"{path}: text after the END section")
-    return {"rows": rows, "clocks": clocks, "bits": bits}
+    return {"rows": rows, "clocks": clocks, "bits": bits, "groups": groups}
 
 
 def check_picture(path):

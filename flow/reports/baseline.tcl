@@ -641,6 +641,7 @@ foreach cell [all_registers -level_sensitive -cells] {
 }
 set registers 0
 set latch_count 0
+set muxed_groups [dict create]
 set gated 0
 set muxed 0
 set both 0
@@ -676,6 +677,10 @@ foreach inst [$block getInsts] {
   if {$behind && $hold} {
     incr both
   }
+  if {$hold && !$behind} {
+    set group [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $name ""] ""]
+    dict incr muxed_groups $group
+  }
 }
 if {$registers == 0} {
   put "no register"
@@ -690,4 +695,19 @@ if {$registers == 0} {
   put "behind neither [share [expr {$registers - $gated - $muxed + $both}]]"
   put "enable multiplexers looked for within $cone_depth levels, $cone_cells cells and $cone_inputs inputs of D"
 }
+
+# MULTIPLEXED GROUPS
+# Bits behind a multiplexer and no gate, by register name without its
+# indices, for the groups of 32 bits or more.
+put ""
+put "## MULTIPLEXED GROUPS"
+set listed 0
+foreach group [lsort [dict keys $muxed_groups]] {
+  set count [dict get $muxed_groups $group]
+  if {$count >= 32} {
+    put [format "%s %d bits" $group $count]
+    incr listed
+  }
+}
+put "$listed groups of 32 bits or more"
 close $report
