@@ -125,10 +125,15 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call baseline_level,$(level))))
 baseline: $(foreach level,$(LAYOUT_LEVELS),$(REPORT_DIR)/$(level)/baseline.rpt)
 	@for report in $^; do echo "$$report"; sed -n '/^## POWER/,/^timer total/p' $$report; done
 
-# The check must fail on a baseline whose clock network row does not add up.
+# The check must fail on a baseline whose clock network row does not add up,
+# and on one whose count of multiplexed groups is wrong.
 check-baseline-bad:
 	mkdir -p $(REPORT_DIR)/check_bad
 	if python3 scripts/check_reports.py baseline tests/cases/reports_baseline_unbalanced.rpt > $(REPORT_DIR)/check_bad/baseline.log 2>&1; then \
 	  echo "the baseline check passed a report that does not add up"; false; fi
 	grep -F "REPORT FAIL tests/cases/reports_baseline_unbalanced.rpt:18: clock_network internal, switching and leakage add up to 10.8748 mW, the row says 9.8748 mW" \
 	  $(REPORT_DIR)/check_bad/baseline.log
+	if python3 scripts/check_reports.py baseline tests/cases/reports_baseline_groups_miscount.rpt > $(REPORT_DIR)/check_bad/groups.log 2>&1; then \
+	  echo "the baseline check passed a report whose group count is wrong"; false; fi
+	grep -F "REPORT FAIL tests/cases/reports_baseline_groups_miscount.rpt:55: 0 groups listed, the count says 1" \
+	  $(REPORT_DIR)/check_bad/groups.log
