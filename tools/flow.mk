@@ -24,7 +24,7 @@ LAYOUT_FLOW_VARIABLES_shimla_sdt = PARTITION_VIEWS=$(CURDIR)/$(LAYOUT_VIEWS)
 # STAGE INPUTS
 # Scripts that no stage list names are floorplan inputs.
 LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl
-LAYOUT_CTS_SCRIPTS := spare_cells.tcl post_cts.tcl
+LAYOUT_CTS_SCRIPTS := spare_cells.tcl clock_tree.tcl post_cts.tcl
 LAYOUT_ROUTE_SCRIPTS := port_antennas.tcl decap.tcl
 LAYOUT_GDS_SCRIPTS := fill.py
 LAYOUT_LATER_SCRIPTS := abstract.tcl picture.tcl timing.tcl
