@@ -1,0 +1,271 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set gate_master sg13g2_slgcp_1
+set fanout_limit 8
+set leaf_size 7
+set tap_pitch_limit 200
+set gate_load_limit 0.034
+set ::clock_tree_wire_cap 0.000145
+set ::clock_tree_pin_cap 0.0029
+set leaf_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
+set twig_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
+set branch_ladder {sg13g2_buf_8 0.1 sg13g2_buf_16 0.3}
+
+proc clock_tree_centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc clock_tree_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Items are {iterm x y}. They are halved across the wider side of their box
+# until each group holds at most size items.
+proc clock_tree_groups {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  lassign [clock_tree_span $items] width height
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set first [expr {($groups / 2) * $count / $groups}]
+  return [concat [clock_tree_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [clock_tree_groups [lrange $sorted $first end] $size]]
+}
+
+# The load of a group is its pins and a wire estimate from its box, which
+# grows with the pin count.
+proc clock_tree_load {items} {
+  lassign [clock_tree_span $items] width height
+  set count [llength $items]
+  set length [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {$count * $::clock_tree_pin_cap + $::clock_tree_wire_cap * $length * (1.0 + 0.1 * max(0, $count - 2))}]
+}
+
+# One buffer at (x, y) drives the loads of an item list and returns the item
+# of its own input.
+proc clock_tree_buffer {master_name name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach item $loads {
+    set iterm [lindex $item 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  lappend ::clock_tree_cells $buffer
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Each group gets the first buffer of the ladder {master load ...} that can
+# drive it.
+proc clock_tree_level {ladder prefix items size} {
+  set inputs {}
+  foreach group [clock_tree_groups $items $size] {
+    lassign [clock_tree_centre $group] x y
+    set load [clock_tree_load $group]
+    foreach {master_name limit} $ladder {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    lappend inputs [clock_tree_buffer $master_name ${prefix}_[incr ::clock_tree_count($prefix)] $x $y $group]
+  }
+  return $inputs
+}
+
+proc clock_tree_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm $x $y]
+}
+
+set ::clock_tree_cells {}
+array unset ::clock_tree_count
+
+# LOGIC BAND
+# The band lies between the SRAM strips, so its middle line comes from the
+# macros that stand on either side of the core's centre.
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] < 2 * $core_middle} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set spine_y [expr {($band_low + $band_high) / 2}]
+set half_taps [expr {int(ceil([$core dx] / 2.0 / $dbu / $tap_pitch_limit))}]
+set tap_count [expr {2 * $half_taps}]
+set tap_pitch [expr {[$core dx] / double($tap_count)}]
+utl::info FLW 940 "Band from y = [expr {$band_low / double($dbu)}] to [expr {$band_high / double($dbu)}] um,\
+  $tap_count taps [format %.1f [expr {$tap_pitch / $dbu}]] um apart."
+
+# SINKS
+# Every sink is taken off clk and sorted into the column of its tap.
+set registers {}
+set gates {}
+set macros [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [$inst getName] $iterm
+  } elseif {[[$inst getMaster] getName] eq $gate_master} {
+    lappend gates $inst
+  } else {
+    lappend registers $iterm
+  }
+}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+  }
+}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+  foreach depth {6 7 8} {
+    set column_loads($tap,$depth) {}
+  }
+}
+proc clock_tree_column {x} {
+  upvar 1 core core tap_pitch tap_pitch tap_count tap_count
+  return [expr {max(0, min($tap_count - 1, int(($x - [$core xMin]) / $tap_pitch)))}]
+}
+
+# LEAF DRIVERS
+# Every register sits eight stages from the pin, behind a leaf driver: its
+# clock gate or a leaf buffer. Macros get a leaf buffer beside their pins.
+set columns [dict create]
+foreach iterm $registers {
+  set item [clock_tree_item $iterm]
+  dict lappend columns [clock_tree_column [lindex $item 1]] $item
+}
+dict for {tap items} $columns {
+  lappend column_loads($tap,8) {*}[clock_tree_level $leaf_ladder clk_leaf $items $leaf_size]
+}
+dict for {name pins} $macros {
+  set items [lmap iterm $pins {clock_tree_item $iterm}]
+  set tap [clock_tree_column [lindex [clock_tree_centre $items] 0]]
+  lappend column_loads($tap,8) {*}[clock_tree_level $leaf_ladder clk_macro $items $leaf_size]
+}
+
+# CLOCK GATES
+# A gate moves to the middle of its registers. It drives them directly while
+# their load stays under gate_load_limit. Otherwise it drives one buffer a
+# group and moves up one level, so that its registers stay at the same depth.
+# The event FIFO's gates, with 46 registers each spread over the FIFO, drive
+# a strong buffer beside them and move up two levels.
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [clock_tree_item $iterm]
+    }
+  }
+  lassign [clock_tree_centre $items] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  set gate_item [list [$inst findITerm CLK] $x $y]
+  set fanout [llength $items]
+  set load [clock_tree_load [concat $items [list $gate_item]]]
+  set tap [clock_tree_column $x]
+  if {$fanout > 3 * $leaf_size} {
+    set group_inputs [clock_tree_level $leaf_ladder clk_fifo_leaf $items $leaf_size]
+    set strong_input [clock_tree_buffer sg13g2_buf_16 clk_fifo_buffer_[incr ::clock_tree_count(clk_fifo_buffer)] \
+      $x $y $group_inputs]
+    [lindex $strong_input 0] connect $gated_net
+    lappend column_loads($tap,6) $gate_item
+  } elseif {$fanout > $leaf_size || $load > $gate_load_limit} {
+    set group_inputs [clock_tree_level $leaf_ladder clk_gate_leaf $items $leaf_size]
+    foreach item $group_inputs {
+      [lindex $item 0] connect $gated_net
+    }
+    lappend column_loads($tap,7) $gate_item
+  } else {
+    lappend column_loads($tap,8) $gate_item
+  }
+}
+
+# COLUMN TREES
+# Below its tap, each column has three levels of buffers, twigs at stage 7
+# up to branches at stage 5. A level groups the cells of the level below
+# with the gates that join at its depth.
+set tap_inputs {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+  set items {}
+  foreach depth {8 7 6} prefix {clk_twig clk_fork clk_branch} ladder [list $twig_ladder $twig_ladder $branch_ladder] {
+    set items [clock_tree_level $ladder $prefix [concat $items $column_loads($tap,$depth)] $fanout_limit]
+  }
+  if {[llength $items] > $fanout_limit} {
+    utl::error FLW 942 "Tap $tap needs [llength $items] branches."
+  }
+  set tap_x [expr {round([$core xMin] + ($tap + 0.5) * $tap_pitch)}]
+  lappend tap_inputs [clock_tree_buffer sg13g2_buf_16 clk_tap_$tap $tap_x $spine_y $items]
+}
+
+# SPINE
+# Each half of the spine runs on Metal5 from a buffer at its middle to its
+# taps, and the spine buffer at the centre of the band feeds both halves.
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set spine_loads {}
+foreach side {0 1} {
+  set half_x [expr {round([$core xMin] + ($side + 0.5) * [$core dx] / 2.0)}]
+  set taps [lrange $tap_inputs [expr {$side * $half_taps}] [expr {($side + 1) * $half_taps - 1}]]
+  lappend spine_loads [clock_tree_buffer sg13g2_buf_16 clk_half_$side $half_x $spine_y $taps]
+}
+set spine_input [clock_tree_buffer sg13g2_buf_16 clk_spine $spine_x $spine_y $spine_loads]
+
+# TRUNK
+# The trunk buffer sits inside the core beside the pin, so that the pin sees
+# one small load and the trunk on Metal4 and Metal5 is driven from its start.
+set pin_box [$clock_port getBBox]
+set trunk_x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMin]))}]
+set trunk_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+set trunk_input [clock_tree_buffer sg13g2_buf_16 clk_trunk $trunk_x $trunk_y [list $spine_input]]
+[lindex $trunk_input 0] connect $clock_net
+
+# HOLD THE TREE
+foreach inst $::clock_tree_cells {
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets {clk_trunk clk_spine clk_half_* clk_tap_*}]
+detailed_placement
+utl::info FLW 941 "Clock tree: [llength $::clock_tree_cells] buffers, [llength $gates] gates,\
+  $tap_count taps."
