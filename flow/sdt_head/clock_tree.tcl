@@ -12,8 +12,8 @@ set gate_load_limit 0.034
 set ::clock_tree_wire_cap 0.000145
 set ::clock_tree_pin_cap 0.0029
 set leaf_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
-set twig_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
-set branch_ladder {sg13g2_buf_8 0.1 sg13g2_buf_16 0.3}
+set twig_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
+set branch_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
 
 proc clock_tree_centre {items} {
   set sum_x 0
