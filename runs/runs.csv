@@ -27,3 +27,5 @@ route-shimla_sdt,2026-12-23,c54ee09,GDS,0.979,0.00,0.089,0,,,"revision 3 top lai
 route-shimla_sdt,2026-12-23,9a2ec67,GDS,0.979,0.00,0.092,0,0,,"port buffers dont_touch; make gds-top from the clock tree stage, bsr_tdo buffered"
 signoff-record,2026-12-23,de45ac4,sign-off,0.858,0.00,0.034,0,0,,"same clone, make signoff SIGNOFF_FLAGS=--record, 67 min; sdt_head SIGNOFF PASS, 29 passed, 39.15 mW, mutants 26 of 30 and 18 of 20 by the top's bench"
 signoff-record,2026-12-23,de45ac4,sign-off,0.979,0.00,0.092,0,0,,"same run; shimla_sdt SIGNOFF PASS, 30 passed, 161.5 mW, IR 0.351%, mutants 26 of 30 and 15 of 20; flat timing +0.854 / +0.068 ns"
+cts-sdt_head-stock,2026-12-23,72a6d7c,clock tree,0.906,0.00,0.100,,,1104683,"stock tree on the gated netlist: 2248 buffers and inverters, 23 levels, insertion 2.073 to 2.176 ns at slow, spread 0.103 ns"
+cts-sdt_head-designed,2026-12-23,3db48fb,clock tree,0.858,0.00,0.100,,,1092816,"designed tree (runs/clock_tree.rst): 926 buffers, 8 levels, insertion 1.434 to 1.742 ns at slow, spread 0.309 ns over the 0.18 aim, clock-pin slew 138 ps at typical"
