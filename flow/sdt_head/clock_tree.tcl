@@ -14,6 +14,8 @@ set ::clock_tree_pin_cap 0.0029
 set leaf_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
 set twig_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
 set branch_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
+set balance_step 0.025
+set leaf_slew_limit 0.19
 
 proc clock_tree_centre {items} {
   set sum_x 0
@@ -83,6 +85,9 @@ proc clock_tree_buffer {master_name name x y loads} {
 # drive it.
 proc clock_tree_level {ladder prefix items size} {
   set inputs {}
+  if {![llength $items]} {
+    return {}
+  }
   foreach group [clock_tree_groups $items $size] {
     lassign [clock_tree_centre $group] x y
     set load [clock_tree_load $group]
@@ -221,12 +226,24 @@ foreach inst $gates {
 # COLUMN TREES
 # Below its tap, each column has three levels of buffers, twigs at stage 7
 # up to branches at stage 5. A level groups the cells of the level below
-# with the gates that join at its depth.
+# with the gates that join at its depth. Gates and buffers are grouped
+# apart, because a gate is slower than a buffer with the same load and
+# balancing can then size their drivers apart.
 set tap_inputs {}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
   set items {}
   foreach depth {8 7 6} prefix {clk_twig clk_fork clk_branch} ladder [list $twig_ladder $twig_ladder $branch_ladder] {
-    set items [clock_tree_level $ladder $prefix [concat $items $column_loads($tap,$depth)] $fanout_limit]
+    set gate_loads {}
+    set buffer_loads {}
+    foreach item [concat $items $column_loads($tap,$depth)] {
+      if {[[[[lindex $item 0] getInst] getMaster] getName] eq $gate_master} {
+        lappend gate_loads $item
+      } else {
+        lappend buffer_loads $item
+      }
+    }
+    set items [concat [clock_tree_level $ladder $prefix $gate_loads $fanout_limit] \
+      [clock_tree_level $ladder $prefix $buffer_loads $fanout_limit]]
   }
   if {[llength $items] > $fanout_limit} {
     utl::error FLW 942 "Tap $tap needs [llength $items] branches."
@@ -255,6 +272,97 @@ set trunk_x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMi
 set trunk_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
 set trunk_input [clock_tree_buffer sg13g2_buf_16 clk_trunk $trunk_x $trunk_y [list $spine_input]]
 [lindex $trunk_input 0] connect $clock_net
+
+# BALANCE
+# Stage delays still vary with load and wire, so each level below the taps
+# is sized again by timing, from the top down. A cell's arrival is the mean
+# over the leaf drivers below it. A buffer later than the median of its
+# level moves one size up and an earlier one one size down, and the change
+# stays only if it brings the cell nearer to the median. A leaf driver keeps
+# its slew at slow under leaf_slew_limit, which holds the clock-pin slew at
+# typical.
+proc clock_tree_output {inst} {
+  set name [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+  return [$inst findITerm $name]
+}
+
+proc clock_tree_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+set depth_cells [dict create]
+set nets [list $clock_net]
+for {set depth 1} {[llength $nets]} {incr depth} {
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [clock_tree_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        dict lappend depth_cells $depth $inst
+        lappend next_nets [$output getNet]
+        if {$depth > 1} {
+          lappend children([[$net getFirstOutput] getInst]) $inst
+        }
+      }
+    }
+  }
+  set nets $next_nets
+}
+set leaf_depth [expr {$depth - 2}]
+
+for {set depth $leaf_depth} {$depth >= 5} {incr depth -1} {
+  foreach inst [dict get $depth_cells $depth] {
+    if {$depth == $leaf_depth} {
+      set leaves($inst) [list $inst]
+    } else {
+      set leaves($inst) [concat {*}[lmap child $children($inst) {set leaves($child)}]]
+    }
+  }
+}
+
+proc clock_tree_leaf_mean {inst} {
+  upvar 1 leaves leaves
+  set times [lmap leaf $leaves($inst) {get_property [clock_tree_pin [clock_tree_output $leaf]] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach round {1 2 3} {
+  for {set depth 5} {$depth <= $leaf_depth} {incr depth} {
+    estimate_parasitics -placement
+    set cells [dict get $depth_cells $depth]
+    set arrivals [lmap inst $cells {clock_tree_leaf_mean $inst}]
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set moves 0
+    foreach inst $cells arrival $arrivals {
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      if {$size < 0} {
+        continue
+      } elseif {$arrival > $target + $balance_step && $size < [llength $sizes] - 1} {
+        set new_size [expr {$size + 1}]
+      } elseif {$arrival < $target - $balance_step && $size > 0} {
+        set new_size [expr {$size - 1}]
+      } else {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $new_size]]
+      set new_arrival [clock_tree_leaf_mean $inst]
+      if {abs($new_arrival - $target) >= abs($arrival - $target) || ($depth == $leaf_depth && \
+          [get_property [clock_tree_pin [clock_tree_output $inst]] slew_max] > $leaf_slew_limit)} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+        continue
+      }
+      incr moves
+    }
+    utl::info FLW 943 "Balance round $round, stage $depth: median [format %.3f $target] ns at the leaves, $moves cells resized."
+  }
+}
 
 # HOLD THE TREE
 foreach inst $::clock_tree_cells {
