@@ -14,6 +14,7 @@ set ::clock_tree_pin_cap 0.0029
 set leaf_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.3}
 set twig_ladder {sg13g2_buf_2 0.030 sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
 set branch_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
+set spine_master sg13g2_inv_16
 set balance_step 0.025
 set leaf_slew_limit 0.19
 
@@ -59,6 +60,19 @@ proc clock_tree_load {items} {
   return [expr {$count * $::clock_tree_pin_cap + $::clock_tree_wire_cap * $length * (1.0 + 0.1 * max(0, $count - 2))}]
 }
 
+# The output of a buffer, inverter or clock gate, or NULL for any other cell.
+proc clock_tree_output {inst} {
+  if {![regexp {^sg13g2_(buf_|inv_|slgcp_)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # One buffer at (x, y) drives the loads of an item list and returns the item
 # of its own input.
 proc clock_tree_buffer {master_name name x y loads} {
@@ -69,7 +83,7 @@ proc clock_tree_buffer {master_name name x y loads} {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [clock_tree_output $buffer] connect $net
   foreach item $loads {
     set iterm [lindex $item 0]
     if {[$iterm getNet] ne "NULL"} {
@@ -260,9 +274,9 @@ set spine_loads {}
 foreach side {0 1} {
   set half_x [expr {round([$core xMin] + ($side + 0.5) * [$core dx] / 2.0)}]
   set taps [lrange $tap_inputs [expr {$side * $half_taps}] [expr {($side + 1) * $half_taps - 1}]]
-  lappend spine_loads [clock_tree_buffer sg13g2_buf_16 clk_half_$side $half_x $spine_y $taps]
+  lappend spine_loads [clock_tree_buffer $spine_master clk_half_$side $half_x $spine_y $taps]
 }
-set spine_input [clock_tree_buffer sg13g2_buf_16 clk_spine $spine_x $spine_y $spine_loads]
+set spine_input [clock_tree_buffer $spine_master clk_spine $spine_x $spine_y $spine_loads]
 
 # TRUNK
 # The trunk buffer sits inside the core beside the pin, so that the pin sees
@@ -278,14 +292,9 @@ set trunk_input [clock_tree_buffer sg13g2_buf_16 clk_trunk $trunk_x $trunk_y [li
 # is sized again by timing, from the top down. A cell's arrival is the mean
 # over the leaf drivers below it. A buffer later than the median of its
 # level moves one size up and an earlier one one size down, and the change
-# stays only if it brings the cell nearer to the median. A leaf driver keeps
+# stays only if it brings the cell and its siblings nearer to the median. A leaf driver keeps
 # its slew at slow under leaf_slew_limit, which holds the clock-pin slew at
 # typical.
-proc clock_tree_output {inst} {
-  set name [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
-  return [$inst findITerm $name]
-}
-
 proc clock_tree_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
@@ -307,7 +316,8 @@ for {set depth 1} {[llength $nets]} {incr depth} {
         dict lappend depth_cells $depth $inst
         lappend next_nets [$output getNet]
         if {$depth > 1} {
-          lappend children([[$net getFirstOutput] getInst]) $inst
+          set parent($inst) [[$net getFirstOutput] getInst]
+          lappend children($parent($inst)) $inst
         }
       }
     }
@@ -332,6 +342,17 @@ proc clock_tree_leaf_mean {inst} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# A size changes the load on the parent too, so a change is judged over the
+# cell and its siblings together.
+proc clock_tree_error {cells target} {
+  upvar 1 leaves leaves
+  set error 0
+  foreach inst $cells {
+    set error [expr {$error + abs([clock_tree_leaf_mean $inst] - $target)}]
+  }
+  return $error
+}
+
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach round {1 2 3} {
   for {set depth 5} {$depth <= $leaf_depth} {incr depth} {
@@ -351,9 +372,10 @@ foreach round {1 2 3} {
       } else {
         continue
       }
+      set siblings $children($parent($inst))
+      set error [clock_tree_error $siblings $target]
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $new_size]]
-      set new_arrival [clock_tree_leaf_mean $inst]
-      if {abs($new_arrival - $target) >= abs($arrival - $target) || ($depth == $leaf_depth && \
+      if {[clock_tree_error $siblings $target] >= $error || ($depth == $leaf_depth && \
           [get_property [clock_tree_pin [clock_tree_output $inst]] slew_max] > $leaf_slew_limit)} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
         continue
@@ -362,6 +384,7 @@ foreach round {1 2 3} {
     }
     utl::info FLW 943 "Balance round $round, stage $depth: median [format %.3f $target] ns at the leaves, $moves cells resized."
   }
+  detailed_placement
 }
 
 # HOLD THE TREE
