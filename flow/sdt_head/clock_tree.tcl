@@ -98,10 +98,10 @@ proc clock_tree_buffer {master_name name x y loads} {
 # Each group gets the first buffer of the ladder {master load ...} that can
 # drive it.
 proc clock_tree_level {ladder prefix items size} {
-  set inputs {}
   if {![llength $items]} {
     return {}
   }
+  set inputs {}
   foreach group [clock_tree_groups $items $size] {
     lassign [clock_tree_centre $group] x y
     set load [clock_tree_load $group]
@@ -267,8 +267,10 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 }
 
 # SPINE
-# Each half of the spine runs on Metal5 from a buffer at its middle to its
-# taps, and the spine buffer at the centre of the band feeds both halves.
+# Each half of the spine runs on Metal5 from a driver at its middle to its
+# taps, and the spine driver at the centre of the band feeds both halves.
+# Both stages are inverters, which are faster than buffers of the same
+# drive, and their two inversions leave the clock's sense as it was.
 set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set spine_loads {}
 foreach side {0 1} {
@@ -292,9 +294,10 @@ set trunk_input [clock_tree_buffer sg13g2_buf_16 clk_trunk $trunk_x $trunk_y [li
 # is sized again by timing, from the top down. A cell's arrival is the mean
 # over the leaf drivers below it. A buffer later than the median of its
 # level moves one size up and an earlier one one size down, and the change
-# stays only if it brings the cell and its siblings nearer to the median. A leaf driver keeps
-# its slew at slow under leaf_slew_limit, which holds the clock-pin slew at
-# typical.
+# stays only if it brings the cell and its siblings nearer to the median.
+# A leaf driver keeps its slew at slow under leaf_slew_limit. Slews at slow
+# run about 1.5 times those at typical, so 0.19 ns holds the clock-pin
+# slew at typical near 0.13 ns.
 proc clock_tree_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
@@ -398,5 +401,5 @@ foreach net [$block getNets] {
 }
 set_net_routing -layers Metal4-Metal5 [get_nets {clk_trunk clk_spine clk_half_* clk_tap_*}]
 detailed_placement
-utl::info FLW 941 "Clock tree: [llength $::clock_tree_cells] buffers, [llength $gates] gates,\
+utl::info FLW 941 "Clock tree: [llength $::clock_tree_cells] buffers and inverters, [llength $gates] gates,\
   $tap_count taps."
