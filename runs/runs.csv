@@ -29,3 +29,5 @@ signoff-record,2026-12-23,de45ac4,sign-off,0.858,0.00,0.034,0,0,,"same clone, ma
 signoff-record,2026-12-23,de45ac4,sign-off,0.979,0.00,0.092,0,0,,"same run; shimla_sdt SIGNOFF PASS, 30 passed, 161.5 mW, IR 0.351%, mutants 26 of 30 and 15 of 20; flat timing +0.854 / +0.068 ns"
 cts-sdt_head-stock,2026-12-23,72a6d7c,clock tree,0.906,0.00,0.100,,,1104683,"stock tree on the gated netlist: 2248 buffers and inverters, 23 levels, insertion 2.073 to 2.176 ns at slow, spread 0.103 ns"
 cts-sdt_head-designed,2026-12-23,3db48fb,clock tree,0.858,0.00,0.100,,,1092816,"designed tree (runs/clock_tree.rst): 926 buffers, 8 levels, insertion 1.434 to 1.742 ns at slow, spread 0.309 ns over the 0.18 aim, clock-pin slew 138 ps at typical"
+cts-sdt_head-balanced,2026-12-23,842383a,clock tree,0.930,0.00,0.100,,,1093190,"designed tree balanced by sizing (runs/clock_tree.rst): 938 buffers and inverters, 8 levels, insertion 1.415 to 1.552 ns at slow, spread 0.137 ns, clock-pin slew 139 ps at typical"
+route-sdt_head-designed-tree,2026-12-23,842383a,GDS,0.958,0.00,0.055,,,,"signoff --only clocks,slack,electrical PASS; clock skew 0.192 ns and port skew 0.106 ns at slow, clock-pin slew 129.6 ps at typical; rest of sign-off not run"
