@@ -399,7 +399,12 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets {clk_trunk clk_spine clk_half_* clk_tap_*}]
+# The trunk, the spine and the taps keep to Metal4 and Metal5. The command
+# that holds a net to its layers is the router's own, so it stands with the
+# tool settings.
+set ::clock_tree_upper_nets [get_nets {clk_trunk clk_spine clk_half_* clk_tap_*}]
+set ::clock_tree_upper_layers Metal4-Metal5
+source $::env(CLOCK_LAYERS_TCL)
 detailed_placement
 utl::info FLW 941 "Clock tree: [llength $::clock_tree_cells] buffers and inverters, [llength $gates] gates,\
   $tap_count taps."

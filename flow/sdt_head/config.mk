@@ -50,11 +50,11 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_place.tcl
 
 # CLOCK TREE
 # The tree is built by its own script ahead of the tree step, which then
-# keeps it and only makes the clocks propagated. The tree step's own repair
+# keeps it and only makes the clocks propagated (the tool settings give the
+# tree step its arguments). The tree step's own repair
 # ignores the port budgets, which follow the tree: the hook sets the tree as
 # built, reads the constraints again and repairs.
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
-export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
