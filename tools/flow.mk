@@ -21,6 +21,11 @@ LAYOUT_VIEWS = $(call layout_outputs,sdt_head)/views
 LAYOUT_INPUTS_shimla_sdt = $(addprefix $(LAYOUT_VIEWS)/sdt_head,.lef _slow.lib _typ.lib _fast.lib)
 LAYOUT_FLOW_VARIABLES_shimla_sdt = PARTITION_VIEWS=$(CURDIR)/$(LAYOUT_VIEWS)
 
+# PARTITION CLOCK TREE
+# The partition's script builds the whole tree, so the tree step only keeps
+# it, and the trunk's layers are set by the router's own command.
+LAYOUT_FLOW_VARIABLES_sdt_head = CTS_ARGS=-keep_tree CLOCK_LAYERS_TCL=$(CURDIR)/tools/clock_layers.tcl
+
 # STAGE INPUTS
 # Scripts that no stage list names are floorplan inputs.
 LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl
@@ -85,7 +90,7 @@ $(call layout_stamps,$(1))/place.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_P
 	$$(layout_stamp)
 
 $(call layout_stamps,$(1))/cts.sha: LAYOUT_SETTINGS = $(call layout_settings_part,$(1),CLOCK TREE)
-$(call layout_stamps,$(1))/cts.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_CTS_SCRIPTS)) layout-force
+$(call layout_stamps,$(1))/cts.sha: $(call layout_stage_inputs,$(1),$(LAYOUT_CTS_SCRIPTS)) tools/clock_layers.tcl layout-force
 	$$(layout_stamp)
 
 $(call layout_stamps,$(1))/route.sha: LAYOUT_SETTINGS = $(call layout_settings_part,$(1),ROUTE)
