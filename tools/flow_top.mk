@@ -59,7 +59,7 @@ TOP_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST_$(TOP)) $(LAYOUT_SDC_$(TOP)) $(call layo
   $(call top_scripts,floorplan.tcl pins.tcl pdn.tcl grid.tcl taps.toml) \
   $(call head_scripts,tracks.tcl fastroute.tcl scan_replace.tcl scan_clock.tcl strap_grid.tcl)
 TOP_PLACE_INPUTS = $(call top_scripts,scan_stitch.tcl) $(call head_scripts,scan_stitch.tcl scan_clock.tcl)
-TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl post_cts.tcl clock_balance.tcl)
+TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl clock_tree.tcl post_cts.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl)
 TOP_FINAL_INPUTS = $(call top_scripts,fill.py)
 
