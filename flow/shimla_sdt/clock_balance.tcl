@@ -1,22 +1,28 @@
-# PARTITION CLOCK BALANCE
-# The tree builder sets each partition's clock pin by the early insertion
-# delay of its view, so the partition's registers see the clock up to
-# 0.15 ns after the mean arrival of the top's own. The pixel nets take no
-# buffer, so hold at the partitions' pixel pins rests on this balance alone,
-# and the derates on the top's part of the tree come on top of the
-# partition's own. We bring the middle of each partition's insertion to
-# up to 160 ps ahead of the mean at the slow corner: its branch leaves the
-# tree two inverters further up, or loses a pair of inverters that stand
-# together and only pad delay.
-#
-# The routed layout reads each partition 0.05 to 0.23 ns further ahead than
-# this estimate, mostly because the top's own leaf nets gain delay in
-# routing. A partition therefore stops as soon as it is ahead of the mean,
-# since a branch can be lifted here but never lowered.
+# PARTITION TRUNK AND REGISTER DELAY
+# The partitions' registers see the clock at their pin plus the insertion
+# delay of their view. The partitions get a trunk of large buffers of their
+# own, and the top's registers, whose tree the tree builder has just built,
+# hang on that trunk behind delay stages until they see the clock with the
+# partitions' registers. The pixel nets take no buffer, so hold at the
+# partitions' pixel pins rests on this balance. We bring the middle of the
+# partitions' insertion to between 160 ps and 0 ps ahead of the mean arrival
+# of the top's registers, and aim at the middle of that window, because
+# routing moves the partitions further ahead (the top's own leaf nets gain
+# delay). The delay stages gain less delay from fast to slow than the
+# partitions' trees do, so the window is judged at the corner where the
+# partitions are later, the fast one. In flat timing the event port's
+# output hold at the fast corner counts from the partitions' registers,
+# and fails by 26 ps with the two corners' mean in the window instead.
 source /opt/signoff/sdc.tcl
-set balance_corner slow
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::partition_master sdt_head
+set ::trunk_master sg13g2_buf_16
+set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set balance_high 0.0
 set balance_low -0.16
+set balance_aim [expr {($balance_high + $balance_low) / 2}]
+set pin_offset [expr {6 * $dbu}]
 
 proc rise_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
@@ -28,7 +34,7 @@ proc rise_arrival {pin corner} {
 
 # Early and late insertion at a sharp edge, from the partition's view.
 proc view_insertion {corner} {
-  set view [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] */sdt_head_$corner.lib]
+  set view [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] */${::partition_master}_$corner.lib]
   set source [open $view]
   set text [read $source]
   close $source
@@ -41,152 +47,207 @@ proc view_insertion {corner} {
   return $figures
 }
 
-proc single_driver {net} {
-  set driver {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads != 1 || [llength [$net getBTerms]] > 0} {
-    return {}
-  }
-  return $driver
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# The inverters that drive only the branch, from the pin upwards: each as
-# the inverter, the load it drives, its output net and its input net.
-proc branch_inverters {iterm} {
-  set load $iterm
-  set net [$iterm getNet]
-  set branch {}
-  for {set step 0} {$step < 40} {incr step} {
-    set driver [single_driver $net]
-    if {$driver eq {} || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set input [input_net $driver]
-    if {$input eq "NULL"} {
-      break
-    }
-    lappend branch [list $driver $load $net $input]
-    set load [lsearch -inline -not -exact [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : ""}}] ""]
-    set net $input
-  }
-  return $branch
-}
-
-# Takes two neighbouring inverters of the branch out, and joins the load of
-# the lower one to the input of the upper one.
-proc splice_pair {lower_entry upper_entry} {
-  lassign $lower_entry lower lower_load lower_net
-  lassign $upper_entry upper upper_load upper_net upper_input
-  $lower_load disconnect
-  $lower_load connect $upper_input
-  foreach cell [list $lower $upper] {
-    foreach pin [$cell getITerms] {
-      $pin disconnect
-    }
-    odb::dbInst_destroy $cell
-  }
-  odb::dbNet_destroy $lower_net
-  odb::dbNet_destroy $upper_net
-  return 1
-}
-
-# Moves the top of the branch, where it leaves the nets that it shares, two
-# inverters further up the tree.
-proc lift_branch {iterm} {
-  set load $iterm
-  set net [$iterm getNet]
-  for {set step 0} {$step < 60} {incr step} {
-    set driver [single_driver $net]
-    if {$driver eq {}} {
-      break
-    }
-    set load [lsearch -inline -not -exact [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : ""}}] ""]
-    set net [$load getNet]
-  }
-  set upper $net
-  for {set step 0} {$step < 2} {incr step} {
-    set driver {}
-    foreach pin [$upper getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq {} || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set upper [input_net $driver]
-    if {$upper eq "NULL"} {
-      return 0
-    }
-  }
-  $load disconnect
-  $load connect $upper
-  return 1
-}
-
-proc partition_offset {head corner} {
+# The middle of each partition's registers against the mean arrival of the
+# top's own.
+proc partition_offsets {corner} {
   lassign [view_insertion $corner] insertion_early insertion_late
   set mean [mean_clock_arrival clk $corner]
-  lassign [rise_arrival [get_pins $head/clk] $corner] early late
-  return [expr {($early + $insertion_early + $late + $insertion_late) / 2 - $mean}]
+  set offsets {}
+  foreach pin $::partition_pins {
+    lassign [rise_arrival $pin $corner] early late
+    lappend offsets [expr {($early + $insertion_early + $late + $insertion_late) / 2 - $mean}]
+  }
+  return $offsets
 }
 
-# Each move is tried and kept if it brings the partition nearer the window
-# without passing it.
-proc try_move {head corner offset low script} {
-  begin_trial
-  if {![uplevel 1 $script]} {
-    end_trial -undo
-    return {}
-  }
+# The mean over the partitions at the corner where they are later.
+proc mean_offset {} {
   estimate_parasitics -placement
-  set trial [partition_offset $head $corner]
-  if {$trial < $offset - 0.01 && $trial >= $low} {
-    end_trial -keep
-    return $trial
+  set means {}
+  foreach corner {slow fast} {
+    set offsets [partition_offsets $corner]
+    lappend means [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   }
-  end_trial -undo
-  return {}
+  return [tcl::mathfunc::max {*}$means]
 }
 
-set block [ord::get_db_block]
-foreach head [lsort [lmap inst [get_cells u_head*] {get_name $inst}]] {
-  set iterm [[$block findInst $head] findITerm clk]
-  set offset [partition_offset $head $balance_corner]
-  utl::info FLW 941 [format "%s registers %+.3f ns from the mean arrival at the %s corner." \
-    $head $offset $balance_corner]
-  while {$offset > $balance_high} {
-    set trial [try_move $head $balance_corner $offset $balance_low {lift_branch $iterm}]
-    if {$trial ne {}} {
-      utl::info FLW 942 [format "%s: clock branch two inverters higher, now %+.3f ns." $head $trial]
-      set offset $trial
-      continue
+proc item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm $x $y]
+}
+
+proc centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# A buffer at (x, y) that drives the given items. Returns the item of its input.
+proc trunk_buffer {name x y loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::trunk_master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach item $loads {
+    set iterm [lindex $item 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
     }
-    set branch [branch_inverters $iterm]
-    for {set i 0} {$i + 1 < [llength $branch] && $trial eq {}} {incr i} {
-      set trial [try_move $head $balance_corner $offset $balance_low \
-        {splice_pair [lindex $branch $i] [lindex $branch [expr {$i + 1}]]}]
+    $iterm connect $net
+  }
+  lappend ::clock_cells $inst
+  return [list [$inst findITerm A] $x $y]
+}
+
+# Takes a delay stage out and joins its loads to its input net.
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
     }
-    if {$trial eq {}} {
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set ::clock_cells {}
+set ::partition_pins {}
+
+# REGISTER TREE
+# The register tree's first cells, as the tree builder left them on the port
+# net, come off it until the trunk stands.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tree_items {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_items [item $iterm]
+    $iterm disconnect
+  }
+}
+
+# PARTITION TRUNK
+# Each partition's clock pin gets a buffer just outside its edge. Buffers at
+# the middle of each pair of these, then of each pair of pairs, feed them
+# from the centre of the column, so that every branch has the same length
+# and load and the pins see the clock together. A root buffer beside the
+# port drives the trunk.
+set level {}
+set count 0
+set head_items {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::partition_master} {
+    lappend ::partition_pins [get_pins [$inst getName]/[$clock_port getName]]
+    lappend head_items [item [$inst findITerm [$clock_port getName]]]
+  }
+}
+foreach head [lsort -integer -index 2 $head_items] {
+  lassign $head iterm x y
+  lappend level [trunk_buffer clk_head_[incr count] [expr {$x + $pin_offset}] $y [list $head]]
+}
+set stage 0
+while {[llength $level] > 1} {
+  incr stage
+  set next {}
+  set index 0
+  foreach {low high} [lsort -integer -index 2 $level] {
+    set group [lsearch -all -inline -not -exact [list $low $high] {}]
+    lassign [centre $group] x y
+    lappend next [trunk_buffer clk_heads_${stage}_[incr index] $x $y $group]
+  }
+  set level $next
+}
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMin]))}]
+set root_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+set root [trunk_buffer clk_root $root_x $root_y $level]
+[lindex $root 0] connect $clock_net
+
+# REGISTER BRANCH
+# The register tree leaves the trunk at the branching buffer nearest its
+# first cells, so that the top's registers share as much of the trunk with
+# the partitions' registers as they can, and less of the clock path differs
+# between them under the derates.
+lassign [centre $tree_items] tree_x tree_y
+set branch {}
+set distance Inf
+foreach inst $::clock_cells {
+  if {![string match clk_heads_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set length [expr {abs($x - $tree_x) + abs($y - $tree_y)}]
+  if {$length < $distance} {
+    set distance $length
+    set branch $inst
+  }
+}
+lassign [$branch getLocation] branch_x branch_y
+set core_input [trunk_buffer clk_core $branch_x $branch_y $tree_items]
+[lindex $core_input 0] connect [[$branch findITerm X] getNet]
+
+# REGISTER DELAY
+# Stages go in one at a time between the branch and the register tree, the
+# longest first. A stage stays if the partitions are still no further ahead
+# than the aim. When none does, the one that comes nearest the aim stays if
+# it lands inside the window.
+set tree_pins [lmap item $tree_items {get_pins [[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]}]
+set location [list [expr {$tree_x / double($dbu)}] [expr {$tree_y / double($dbu)}]]
+set offset [mean_offset]
+utl::info FLW 941 [format "Partition registers %+.3f ns from the mean arrival, before the delay stages." $offset]
+set stages 0
+while {$offset > $balance_aim} {
+  set trials {}
+  set kept 0
+  foreach master_name $delay_masters {
+    set stage_inst [insert_buffer -buffer_cell $master_name -load_pins $tree_pins -location $location \
+      -buffer_name clk_delay -net_name clk_delay]
+    set trial [mean_offset]
+    if {$trial >= $balance_aim} {
+      set kept 1
       break
     }
-    utl::info FLW 943 [format "%s: two inverters out of its clock branch, now %+.3f ns." $head $trial]
-    set offset $trial
+    lappend trials [list $master_name $trial]
+    remove_stage [$block findInst [get_name $stage_inst]]
   }
+  if {!$kept} {
+    lassign [lindex [lsort -real -decreasing -index 1 $trials] 0] master_name trial
+    if {$trial < $balance_low || abs($trial - $balance_aim) >= abs($offset - $balance_aim)} {
+      break
+    }
+    set stage_inst [insert_buffer -buffer_cell $master_name -load_pins $tree_pins -location $location \
+      -buffer_name clk_delay -net_name clk_delay]
+    set trial [mean_offset]
+  }
+  lappend ::clock_cells [$block findInst [get_name $stage_inst]]
+  incr stages
+  set offset $trial
+  if {!$kept} {
+    break
+  }
+}
+
+foreach corner {slow fast} {
+  set offsets [lmap value [partition_offsets $corner] {format %+.3f $value}]
+  utl::info FLW 942 "Partition registers $offsets ns from the mean arrival at the $corner corner,\
+    after $stages delay stages."
+}
+if {$offset > $balance_high || $offset < $balance_low} {
+  utl::warn FLW 943 [format "Partition registers stay %+.3f ns from the mean arrival, outside the window." $offset]
+}
+
+foreach inst $::clock_cells {
+  $inst setDoNotTouch 1
 }

@@ -52,14 +52,18 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
-# Spare groups join before the tree, so that their flops get clocks. The
-# tree builder balances the partitions' clock pins by the insertion delay of
-# their views, so their registers see the clock with the top's own. The
-# tree step's own repair ignores the port budgets, which follow the tree:
-# the hook sets the tree as built, reads the constraints again and repairs.
-export PRE_CTS_TCL = $(LEVEL_DIR)/spare_cells.tcl
+# The hook before the tree joins the spare groups, moves the spare flops far
+# from any register of clk to their nearest register's clock, and takes the
+# partitions' clock pins off clk, so that the tree builder grows short trees
+# for the top's own registers alone. After the tree, the partitions get a
+# trunk of their own and the top's registers delay stages ahead of their
+# tree, until they see the clock with the partitions' registers. Buffers
+# 400 um apart keep the levels that the long column asks for few. The tree
+# step's own repair ignores the port budgets, which follow the tree: the
+# hook sets the tree as built, reads the constraints again and repairs.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1

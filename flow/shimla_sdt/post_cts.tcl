@@ -43,5 +43,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The delay stages moved the registers' mean arrival, which the port budgets
+# count from.
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
