@@ -133,6 +133,24 @@ check-masks-bad: $(MASKS_BASE)
 	if $(call compare_masks,$(MASKS_BASE),build/masks/topmetal1_added.gds) > build/masks/topmetal1_added.txt; then \
 	  echo "the comparison passed a shape added on TopMetal1"; false; fi
 	tail -n 1 build/masks/topmetal1_added.txt | grep -x "MASKS FAIL: not expected to differ: TopMetal1"
+	if python3 scripts/gds_masks.py --all --first $(MASKS_BASE) $(MASKS_BASE) shimla_sdt > build/masks/same.txt; then \
+	  echo "the new mask set comparison passed a GDS against itself"; false; fi
+	tail -n 1 build/masks/same.txt | grep "^MASKS FAIL: equal in a new mask set: Activ, "
+
+# NEW MASK SET
+# A release on every layer against the last release's top GDS:
+# make check-masks-release MASKS_RELEASE=old.gds passes only when every
+# layer of both files differs. Each layer stops at its first differing tile
+# of 200 um, so the figures are that tile's. It must fail on the top's GDS
+# against itself (check-masks-bad).
+MASKS_RELEASE ?=
+
+.PHONY: check-masks-release
+check-masks-release: $(MASKS_BASE)
+	@test -n "$(MASKS_RELEASE)" || { echo "MASKS_RELEASE names no GDS"; false; }
+	mkdir -p build/masks
+	python3 scripts/gds_masks.py --all --first $(MASKS_RELEASE) $(MASKS_BASE) shimla_sdt | tee build/masks/release.txt
+	@tail -n 1 build/masks/release.txt | grep -qx "MASKS PASS"
 
 # MUTANT PROOFS
 # Unit-level proofs that three of the top's surviving mutants change nothing

@@ -164,7 +164,9 @@ def flat_within(layout, top, index, window):
     return region, text_keys(texts)
 
 
-def compare_layer(base, eco, key, window):
+def compare_layer(base, eco, key, window, first=False):
+    if first:
+        return first_difference(base, eco, key, window)
     (layout_a, top_a, layers_a), (layout_b, top_b, layers_b) = base, eco
     region_a, texts_a = flat_within(layout_a, top_a, layers_a[key], window)
     region_b, texts_b = flat_within(layout_b, top_b, layers_b[key], window)
@@ -174,6 +176,27 @@ def compare_layer(base, eco, key, window):
         "removed": removed.count(), "removed_area": removed.area() * layout_a.dbu ** 2,
         "labels_added": sum((texts_b - texts_a).values()), "labels_removed": sum((texts_a - texts_b).values()),
     }
+
+
+# A new mask set differs almost everywhere, and a whole-die comparison of a
+# front-end layer takes minutes. With --first each layer is compared tile by
+# tile and stops at the first tile that differs; the figures are that tile's.
+TILE_UM = 200.0
+
+
+def first_difference(base, eco, key, window):
+    layout_a = base[0]
+    tile = int(round(TILE_UM / layout_a.dbu))
+    box = window.bbox()
+    for y in range(box.bottom, box.top, tile):
+        for x in range(box.left, box.right, tile):
+            part = window & db.Region(db.Box(x, y, x + tile, y + tile))
+            if part.is_empty():
+                continue
+            figures = compare_layer(base, eco, key, part)
+            if any(figures.values()):
+                return figures
+    return collections.Counter()
 
 
 def matches(entries, key, name):
@@ -189,7 +212,12 @@ def main():
                         help="layers that must never differ (kit names, NAME.purpose or L/D)")
     parser.add_argument("--expect", default="", help="layers that may differ; every other layer must be equal")
     parser.add_argument("--properties", default=PROPERTIES, help="the kit's KLayout layer properties")
+    parser.add_argument("--all", action="store_true",
+                        help="a new mask set: every layer of both files must differ, and no layer is base")
+    parser.add_argument("--first", action="store_true", help="stop each layer at the first tile that differs")
     args = parser.parse_args()
+    if args.all:
+        args.base = ""
     base_layers = [entry for entry in args.base.split(",") if entry]
     expected = [entry for entry in args.expect.split(",") if entry]
 
@@ -223,7 +251,7 @@ def main():
           f"differing: {counts['differing']}")
     print(f"{'layer':<20} {'gds':>7}  {'result':<12} {'added':>7} {'added um2':>12} {'removed':>7} "
           f"{'removed um2':>12}  labels")
-    differing, one_file = [], []
+    differing, one_file, equal = [], [], []
     for key in sorted(set(base[2]) | set(eco[2])):
         name = names.get(key, f"{key[0]}/{key[1]}")
         role = "base" if matches(base_layers, key, name) else "expected" if matches(expected, key, name) else ""
@@ -231,15 +259,20 @@ def main():
         if key not in eco[2] or key not in base[2]:
             where = "release only" if key in base[2] else "ECO only"
             print(f"{name:<20} {gds:>7}  {where:<12} {'-':>7} {'-':>12} {'-':>7} {'-':>12}  -  {role}")
-            one_file.append(name)
+            if not args.all:
+                one_file.append(name)
             continue
         if windows[key].is_empty():
             figures = collections.Counter()
         else:
-            figures = compare_layer(base, eco, key, windows[key])
+            figures = compare_layer(base, eco, key, windows[key], args.first)
         differs = any(figures.values())
+        if args.all:
+            role = "expected"
         if differs:
             differing.append((name, role))
+        else:
+            equal.append(name)
         print(f"{name:<20} {gds:>7}  {'differs' if differs else 'equal':<12} {figures['added']:>7} "
               f"{figures['added_area']:>12.3f} {figures['removed']:>7} {figures['removed_area']:>12.3f}  "
               f"+{figures['labels_added']} -{figures['labels_removed']}  {role}")
@@ -255,6 +288,8 @@ def main():
         reasons.append("not expected to differ: " + ", ".join(other))
     if one_file:
         reasons.append("in one file only: " + ", ".join(one_file))
+    if args.all and equal:
+        reasons.append("equal in a new mask set: " + ", ".join(equal))
     if reasons:
         print("MASKS FAIL: " + "; ".join(reasons))
         return 1
