@@ -23,6 +23,14 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# PARASITICS
+# Every stage reads our RC values in place of the platform's. The stages
+# source LAYER_PARASITICS_FILE; SET_RC_TCL names the same file in the flow's
+# list of variables. Detailed placement sources the platform's script once
+# more, so that step's own report alone sees the old values.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/rc.tcl
+export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
+
 # FLOORPLAN
 # Utilization counts cells, buffers, the tree, spares, diodes and macros over
 # the core, after the tree. On a core of 3,829 sites they took 1,146,992 um2

@@ -6,7 +6,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)

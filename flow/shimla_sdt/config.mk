@@ -27,6 +27,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(QUEUE)_fast_1p32V_m55C.lib $(PARTITION_TIMING)/sdt_head_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# PARASITICS
+# The partition's RC values, read by every stage in place of the platform's.
+export LAYER_PARASITICS_FILE = $(PARTITION_DIR)/rc.tcl
+export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
+
 # FLOORPLAN
 # Four partitions of 317 rows stand in one column with 5 rows between them,
 # 1,283 rows in all. Margins of 18 rows north and south carry the supply

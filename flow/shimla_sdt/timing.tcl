@@ -9,7 +9,7 @@ set stage $::env(TIMING_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [expr {$stage ni {3_place 2_floorplan}}]
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {[string match 6_* $stage]} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } elseif {[string match 5_* $stage]} {
