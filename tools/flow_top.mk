@@ -51,13 +51,14 @@ top_view_libs = $(addprefix $(TOP_VIEWS)/sdt_head_,slow.lib typ.lib fast.lib)
 
 # STAGE INPUTS
 # Besides its own, the top sources a few of the partition's scripts: tracks,
-# global route layers, scan replacement and stitching, and the strap pitch.
+# global route layers, scan replacement and stitching, the strap pitch and
+# the RC values.
 top_scripts = $(addprefix flow/$(TOP)/,$(1))
 head_scripts = $(addprefix flow/sdt_head/,$(1))
 TOP_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST_$(TOP)) $(LAYOUT_SDC_$(TOP)) $(call layout_constraints,$(TOP)) \
   $(top_view_libs) $(head_views)/sdt_head.lef \
   $(call top_scripts,floorplan.tcl pins.tcl pdn.tcl grid.tcl taps.toml) \
-  $(call head_scripts,tracks.tcl fastroute.tcl scan_replace.tcl scan_clock.tcl strap_grid.tcl)
+  $(call head_scripts,tracks.tcl fastroute.tcl scan_replace.tcl scan_clock.tcl strap_grid.tcl rc.tcl)
 TOP_PLACE_INPUTS = $(call top_scripts,scan_stitch.tcl) $(call head_scripts,scan_stitch.tcl scan_clock.tcl)
 TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl post_cts.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl)
