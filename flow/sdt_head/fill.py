@@ -8,28 +8,49 @@ TRANS = 26
 NO_METAL_FILL = 160
 TOP_METAL1 = 126
 TOP_METAL2 = 134
-METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
+METALS = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
           "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 
-# The kit's rules ask for Metal2 to Metal5 and TopMetal2 fill. Metal1,
-# Activ, GatPoly and TopMetal1 meet their density windows without it, and
-# Activ still takes squares where no cell stands.
+# LEVELS
+# The partition fills Metal2 to Metal5, TopMetal2 and Activ. The kit's rules
+# ask for fill on those metals, and Metal1, GatPoly and TopMetal1 meet their
+# density windows without it. Its SRAMs take no fill below Metal5, where
+# their own wiring sets the density, but Metal5 over them is filled.
+# The top fills Metal1 to Metal5 and Activ in its own area alone: the east
+# column, the channels between the partitions and the margins. The
+# partitions and the queue carry their own fill, so their contents are never
+# read, and TopMetal1 and TopMetal2 meet their density with the supply
+# straps alone.
+# Where every shape that fits would take a layer past the kit's global
+# maximum of 60% (Mn.k), fill stops at a ceiling: the partition's Metal5 took
+# 52% of fill over 9% of straps and wires. The top's own area is too small
+# to move the chip's density that far.
+LEVELS = {
+    "sdt_head": {"metals": ["Metal2", "Metal3", "Metal4", "Metal5"], "over_blocks": ["Metal5"],
+                 "top_metal2": True, "ceiling": 0.56},
+    "shimla_sdt": {"metals": list(METALS), "over_blocks": [], "top_metal2": False, "ceiling": None},
+}
 
-# Fill shapes in um, largest first, each with half the fill spacing round
-# it. Strips follow the layer's routing direction, since the free space
-# between the wires runs that way.
+# Fill shapes in um, largest first. Strips follow the layer's routing
+# direction, since the free space between the wires runs that way. Squares
+# of 4 um at a 6 um pitch had left an 800 um window of Metal2 at 24.7%, under
+# the kit's 25% (M2Fil.h).
 METAL_SHAPES = [(5.0, 5.0), (2.0, 5.0), (1.0, 5.0), (2.0, 2.0), (1.0, 2.0), (1.0, 1.0)]
 TOP_METAL2_SHAPES = [(6.3, 10.0), (5.5, 10.0), (5.0, 10.0), (5.0, 5.0)]
-ACTIV_SHAPE = (3.4, 3.4)
-ACTIV_SPACE = 1.6
+ACTIV_SHAPE = 3.4
+FILL_ROUNDS = 4
 
-# Clearances in um, a little over the rules: fill to fill (MFil.b 0.42), to
-# drawn metal (MFil.c 0.42) and to TRANS (MFil.d 1.0), and to the partition's
-# edge, where the top's wires and cells may come close.
+# Clearances in um, a little over the rules where they bind: fill to fill
+# and to drawn metal (MFil.b and MFil.c, 0.42), to TRANS (MFil.d), to a
+# block's outline and to the die's edge, where the wires and cells of the
+# level above may come close.
 METAL_SPACE = 0.45
 METAL_TRANS_SPACE = 1.1
+METAL_BLOCK_SPACE = 1.0
 METAL_EDGE = 1.0
+ACTIV_SPACE = 1.6
 ACTIV_CELL_SPACE = 1.5
+ACTIV_TRANS_SPACE = 1.1
 ACTIV_EDGE = 2.0
 
 # TopMetal2 fill keeps 3.1 um (TM2Fil.b and .c, 3.0) from the TopMetal1
@@ -38,11 +59,7 @@ ACTIV_EDGE = 2.0
 TOP_METAL2_SPACE = 3.1
 TOP_METAL2_TRANS_SPACE = 5.0
 
-# The layout is filled in square tiles, each searched only for the shapes
-# near it. Every footprint carries half the spacing and stays inside its
-# tile, so fill in neighbouring tiles keeps its spacing too.
-TILE = 200.0
-
+level = LEVELS[top]
 layout = pya.Layout()
 layout.read(input)
 top_cell = layout.cell(top)
@@ -68,138 +85,125 @@ with open(def_file) as stream:
             break
 if die_units is None or die_box is None:
     raise SystemExit(f"{def_file} gives no units or die area")
-die = pya.Box(*(units(value / die_units) for value in die_box))
+die = pya.Region(pya.Box(*(units(value / die_units) for value in die_box)))
 
-# MACROS
-# Below Metal5 the SRAMs' own wiring sets the density, so their outlines
-# take no fill there.
-macro_cells = set()
+# BLOCKS AND CELLS
+# Instances wider than 100 um are the SRAMs, and at the top the partitions
+# too.
+blocks = pya.Region()
+cells = pya.Region()
+block_names = set()
 for instance in top_cell.each_inst():
+    cells.insert(instance.bbox())
     if instance.cell.bbox().width() > units(100.0):
-        macro_cells.add(instance.cell.name)
+        blocks.insert(instance.bbox())
+        block_names.add(instance.cell.name)
+blocks.merge()
+cells.merge()
 
 
-def layer_indexes(number):
-    return [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
-
-
-def shapes_near(number, box, skip_macros=False):
-    """Shapes of a layer number on every datatype that touch box, flattened."""
+def drawn(number, inside_blocks=False):
+    """Shapes of a layer number on every datatype, flattened, the blocks' own only if asked."""
     region = pya.Region()
-    for index in layer_indexes(number):
-        shapes = pya.RecursiveShapeIterator(layout, top_cell, index, box, True)
-        if skip_macros:
-            for name in macro_cells:
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer != number:
+            continue
+        shapes = pya.RecursiveShapeIterator(layout, top_cell, index)
+        if not inside_blocks:
+            for name in block_names:
                 shapes.unselect_cells(name)
         region.insert(shapes)
-    return region
+    return region.merged()
 
 
-def outlines_near(box, macros_only=False):
-    region = pya.Region()
-    for instance in top_cell.each_overlapping_inst(box):
-        if not macros_only or instance.cell.name in macro_cells:
-            region.insert(instance.bbox())
-    return region
+def fill(free, number, shapes, space, label, budget=None):
+    """Fills free with shapes of each size in turn, flattened into the top cell.
 
-
-pattern_cells = {}
-
-
-def pattern(number, width, height):
-    key = (number, width, height)
-    if key not in pattern_cells:
-        cell = layout.create_cell(f"fill_{number}_{width:g}_{height:g}")
-        cell.shapes(layout.layer(number, FILLER)).insert(pya.Box(0, 0, units(width), units(height)))
-        pattern_cells[key] = cell
-    return pattern_cells[key]
-
-
-def fill(area, shapes, space, number):
-    """Fills area with the shapes in turn, each aligned to the polygons it fills; returns the fill."""
-    scratch = layout.create_cell("fill_scratch")
+    Each footprint carries half the spacing round its shape, and no two
+    footprints overlap, so free must already be cut back by the other half.
+    No round starts once the fill has reached budget, in database units.
+    """
+    target = layout.layer(number, FILLER)
     half = units(space / 2.0)
+    count = 0
+    area = 0
     for width, height in shapes:
-        if area.is_empty():
+        if budget is not None and area >= budget:
             break
-        footprint = pya.Box(-half, -half, units(width) + half, units(height) + half)
-        left = pya.Region()
-        scratch.fill_region(area, pattern(number, width, height).cell_index(), footprint,
-                            pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
-                            None, left, pya.Vector(0, 0), None)
-        area = left
-    scratch.flatten(False)
-    placed = pya.Region(scratch.shapes(layout.layer(number, FILLER)))
-    layout.delete_cell(scratch.cell_index())
-    return placed
+        shape = layout.create_cell(f"fill_{label}_{width:g}_{height:g}")
+        box = pya.Box(0, 0, units(width), units(height))
+        shape.shapes(target).insert(box)
+        footprint = box.enlarged(half, half)
+
+        # The parts left over take the same shape again on grids of their
+        # own, and what stays empty goes on to the next smaller shape.
+        for attempt in range(FILL_ROUNDS):
+            if budget is not None and area >= budget:
+                break
+            scratch = layout.create_cell("fill_scratch")
+            left = pya.Region()
+            unfilled = pya.Region()
+            scratch.fill_region(free, shape.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                                pya.Vector(0, footprint.height()), None, left, pya.Vector(0, 0), unfilled)
+            scratch.flatten(False)
+            placed = pya.Region(scratch.shapes(target))
+            layout.delete_cell(scratch.cell_index())
+            top_cell.shapes(target).insert(placed)
+            count += placed.count()
+            area += placed.area()
+            free = left + unfilled
+            if placed.is_empty():
+                break
+        layout.delete_cell(shape.cell_index())
+    return count, area * dbu * dbu
 
 
 def oriented(shapes, direction):
     return [(width, height) if direction == "vertical" else (height, width) for width, height in shapes]
 
 
-tiles = []
-step = units(TILE)
-for x in range(die.left, die.right, step):
-    for y in range(die.bottom, die.top, step):
-        tiles.append(pya.Box(x, y, min(x + step, die.right), min(y + step, die.top)))
+# Where a level fills over its blocks, their own keep-outs and top metals
+# count too.
+report = []
+read_blocks = bool(level["over_blocks"])
+trans = drawn(TRANS, read_blocks)
+no_metal_fill = drawn(NO_METAL_FILL, read_blocks)
 
-totals = {name: [0, 0] for name in list(METALS) + ["TopMetal2", "Activ"]}
-reach = units(10.0)
-
-
-def keep(name, placed):
-    top_cell.shapes(layout.layer(number_of[name], FILLER)).insert(placed)
-    totals[name][0] += placed.count()
-    totals[name][1] += placed.area()
-
-
-number_of = {name: number for name, (number, _) in METALS.items()}
-number_of["TopMetal2"] = TOP_METAL2
-number_of["Activ"] = ACTIV
-
-for tile in tiles:
-    search = tile.enlarged(reach, reach)
-    trans = shapes_near(TRANS, search)
-    no_metal_fill = shapes_near(NO_METAL_FILL, search)
-    macros = outlines_near(search, macros_only=True)
-
-    # METAL2 TO METAL5
-    # The footprints carry half the spacing, so the area is cut back by the
-    # rest.
-    inset = METAL_SPACE / 2.0
-    inner = pya.Region(tile) & pya.Region(die.enlarged(-units(METAL_EDGE - inset), -units(METAL_EDGE - inset)))
-    for name, (number, direction) in METALS.items():
-        keep_out = shapes_near(number, search).sized(units(METAL_SPACE - inset)) \
-            + trans.sized(units(METAL_TRANS_SPACE - inset)) + no_metal_fill
-        if name != "Metal5":
-            keep_out += macros.sized(units(METAL_SPACE - inset))
-        keep(name, fill(inner - keep_out, oriented(METAL_SHAPES, direction), METAL_SPACE, number))
-
-    # ACTIV
-    # Only where no cell stands, which leaves the SRAM halos and the margins.
-    inset = ACTIV_SPACE / 2.0
-    inner = pya.Region(tile) & pya.Region(die.enlarged(-units(ACTIV_EDGE - inset), -units(ACTIV_EDGE - inset)))
-    keep_out = outlines_near(search).sized(units(ACTIV_CELL_SPACE - inset)) \
-        + trans.sized(units(1.1 - inset))
-    keep("Activ", fill(inner - keep_out, [ACTIV_SHAPE], ACTIV_SPACE, ACTIV))
+# METALS
+inset = METAL_SPACE / 2.0
+for name in level["metals"]:
+    number, direction = METALS[name]
+    over_blocks = name in level["over_blocks"]
+    keep_out = drawn(number, inside_blocks=over_blocks).sized(units(METAL_SPACE - inset)) \
+        + trans.sized(units(METAL_TRANS_SPACE - inset)) + no_metal_fill
+    if not over_blocks:
+        keep_out += blocks.sized(units(METAL_BLOCK_SPACE - inset))
+    free = die.sized(-units(METAL_EDGE - inset)) - keep_out
+    budget = None
+    if level["ceiling"] is not None:
+        budget = level["ceiling"] * die.area() - drawn(number, inside_blocks=True).area()
+    report.append((name,) + fill(free, number, oriented(METAL_SHAPES, direction), METAL_SPACE, name, budget))
 
 # TOPMETAL2
-# Only the straps lie near it, so the whole die is filled at once and each
-# gap between two straps takes whole columns.
-inset = TOP_METAL2_SPACE / 2.0
-area = pya.Region(die.enlarged(-units(METAL_EDGE + inset), -units(METAL_EDGE + inset)))
-keep_out = shapes_near(TOP_METAL1, die).sized(units(TOP_METAL2_SPACE - inset)) \
-    + shapes_near(TOP_METAL2, die).sized(units(TOP_METAL2_SPACE - inset)) \
-    + shapes_near(TRANS, die).sized(units(TOP_METAL2_TRANS_SPACE - inset)) + shapes_near(NO_METAL_FILL, die)
-keep("TopMetal2", fill(area - keep_out, TOP_METAL2_SHAPES, TOP_METAL2_SPACE, TOP_METAL2))
+if level["top_metal2"]:
+    inset = TOP_METAL2_SPACE / 2.0
+    keep_out = drawn(TOP_METAL1, read_blocks).sized(units(TOP_METAL2_SPACE - inset)) \
+        + drawn(TOP_METAL2, read_blocks).sized(units(TOP_METAL2_SPACE - inset)) \
+        + trans.sized(units(TOP_METAL2_TRANS_SPACE - inset)) + no_metal_fill
+    free = die.sized(-units(METAL_EDGE + inset)) - keep_out
+    report.append(("TopMetal2",) + fill(free, TOP_METAL2, TOP_METAL2_SHAPES, TOP_METAL2_SPACE, "TopMetal2"))
 
-for cell in pattern_cells.values():
-    layout.delete_cell(cell.cell_index())
+# ACTIV
+# Only outside every cell's outline, which leaves the SRAM halos, the
+# channels and the margins.
+inset = ACTIV_SPACE / 2.0
+free = die.sized(-units(ACTIV_EDGE - inset)) - cells.sized(units(ACTIV_CELL_SPACE - inset)) \
+    - trans.sized(units(ACTIV_TRANS_SPACE - inset))
+report.append(("Activ",) + fill(free, ACTIV, [(ACTIV_SHAPE, ACTIV_SHAPE)], ACTIV_SPACE, "Activ"))
 
-die_area = die.area()
-for name, (count, area) in totals.items():
-    print(f"{name} fill: {count} shapes, {100.0 * area / die_area:.2f}% of the die")
+die_area = die.area() * dbu * dbu
+for name, count, area in report:
+    print(f"{name}: {count} fill shapes, {area:.0f} um2, {100.0 * area / die_area:.2f}% of the die")
 
 # No dates in the library header, so that two builds of one commit give the
 # same file.
