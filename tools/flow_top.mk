@@ -62,7 +62,7 @@ TOP_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST_$(TOP)) $(LAYOUT_SDC_$(TOP)) $(call layo
 TOP_PLACE_INPUTS = $(call top_scripts,scan_stitch.tcl) $(call head_scripts,scan_stitch.tcl scan_clock.tcl)
 TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl post_cts.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl)
-TOP_FINAL_INPUTS = $(call top_scripts,fill.py)
+TOP_FINAL_INPUTS = $(call head_scripts,fill.py)
 
 # A stage's stamp hashes its inputs and its part of the config.mk.
 define top_stamp
@@ -135,11 +135,12 @@ $(top_stages)/6_final: $(top_stages)/5_route
 
 # GDS
 # The stream merges the partition's GDS under its four instances; metal and
-# active fill then go into the top cell alone.
+# active fill then go into the top cell alone, by the partition's fill
+# script with the top's layers.
 $(top_routed)/$(TOP).gds: $(top_stages)/6_final $(head_gds) $(top_stages)/final.sha
 	mkdir -p $(@D)
 	$(top_flow) do-gds
-	klayout -b -r flow/$(TOP)/fill.py \
+	klayout -b -r flow/sdt_head/fill.py \
 	  -rd input=$(top_results)/6_final.gds -rd output=$(@D)/filling.gds -rd top=$(TOP) \
 	  -rd def_file=$(top_results)/6_final.def > $(top_logs)/6_fill_gds.log 2>&1 \
 	  || { tail -20 $(top_logs)/6_fill_gds.log; false; }
