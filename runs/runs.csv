@@ -27,3 +27,5 @@ route-shimla_sdt,2026-12-23,c54ee09,GDS,0.979,0.00,0.089,0,,,"revision 3 top lai
 route-shimla_sdt,2026-12-23,9a2ec67,GDS,0.979,0.00,0.092,0,0,,"port buffers dont_touch; make gds-top from the clock tree stage, bsr_tdo buffered"
 signoff-record,2026-12-23,de45ac4,sign-off,0.858,0.00,0.034,0,0,,"same clone, make signoff SIGNOFF_FLAGS=--record, 67 min; sdt_head SIGNOFF PASS, 29 passed, 39.15 mW, mutants 26 of 30 and 18 of 20 by the top's bench"
 signoff-record,2026-12-23,de45ac4,sign-off,0.979,0.00,0.092,0,0,,"same run; shimla_sdt SIGNOFF PASS, 30 passed, 161.5 mW, IR 0.351%, mutants 26 of 30 and 15 of 20; flat timing +0.854 / +0.068 ns"
+route-sdt_head-rc,2026-12-23,fec4da6,final database,1.009,0.00,0.047,,0,1110760,"RC values of flow/sdt_head/rc.tcl, same netlist; sign-off --only slack; the flow read 1.019 ns, 0.990 with the platform's values"
+fill-sdt_head,2026-12-23,55cec64,GDS fill,,,,,0,,"main's routed partition refilled; kit's density deck passes, Metal5 53.28%; 61.30% and M5.k without the ceiling; 11.5 min"
