@@ -31,3 +31,5 @@ cts-sdt_head-stock,2026-12-23,72a6d7c,clock tree,0.906,0.00,0.100,,,1104683,"sto
 cts-sdt_head-designed,2026-12-23,3db48fb,clock tree,0.858,0.00,0.100,,,1092816,"designed tree (runs/clock_tree.rst): 926 buffers, 8 levels, insertion 1.434 to 1.742 ns at slow, spread 0.309 ns over the 0.18 aim, clock-pin slew 138 ps at typical"
 cts-sdt_head-balanced,2026-12-23,842383a,clock tree,0.930,0.00,0.100,,,1093190,"designed tree balanced by sizing (runs/clock_tree.rst): 938 buffers and inverters, 8 levels, insertion 1.415 to 1.552 ns at slow, spread 0.137 ns, clock-pin slew 139 ps at typical"
 route-sdt_head-designed-tree,2026-12-23,842383a,GDS,0.958,0.00,0.055,,,,"signoff --only clocks,slack,electrical PASS; clock skew 0.192 ns and port skew 0.106 ns at slow, clock-pin slew 129.6 ps at typical; rest of sign-off not run"
+route-sdt_head-rc,2026-12-23,fec4da6,final database,1.009,0.00,0.047,,0,1110760,"RC values of flow/sdt_head/rc.tcl, same netlist; sign-off --only slack; the flow read 1.019 ns, 0.990 with the platform's values"
+fill-sdt_head,2026-12-23,55cec64,GDS fill,,,,,0,,"main's routed partition refilled; kit's density deck passes, Metal5 53.28%; 61.30% and M5.k without the ceiling; 11.5 min"
