@@ -33,12 +33,14 @@ export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
 
 # FLOORPLAN
 # Utilization counts cells, buffers, the tree, spares, diodes and macros over
-# the core, after the tree. On a core of 3,829 sites they took 1,146,992 um2
-# (52.4%), so 52% asks for 2,205,754 um2 of core. At 315 rows (1,190.7 um)
-# that is 1,852.5 um, and 3,860 sites (1,852.8 um) give 52.0%, with one row
-# and ten sites of margin to the die edge.
-export DIE_AREA = 0 0 1862.4 1198.26
-export CORE_AREA = 4.8 3.78 1857.6 1194.48
+# the core, after the tree. With clock gating, the ring window and the
+# designed tree, a routed layout on the old core of 315 rows took 1,093,618
+# um2 (49.6%), so 52% asks for 2,103,112 um2 of core: 300.3 rows of 1,852.8
+# um. At global route 300 rows overflowed on 30 edges and 301 on 12, and
+# routed they took 52.1% and 51.7%. We keep 301 rows (1,137.78 um), with
+# one row and ten sites of margin to the die edge.
+export DIE_AREA = 0 0 1862.4 1145.34
+export CORE_AREA = 4.8 3.78 1857.6 1141.56
 export MAKE_TRACKS = $(LEVEL_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
