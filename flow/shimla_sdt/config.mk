@@ -33,14 +33,14 @@ export LAYER_PARASITICS_FILE = $(PARTITION_DIR)/rc.tcl
 export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
 
 # FLOORPLAN
-# Four partitions of 317 rows stand in one column with 5 rows between them,
-# 1,283 rows in all. Margins of 18 rows north and south carry the supply
+# Four partitions of 301 rows stand in one column with 5 rows between them,
+# 1,219 rows in all. Margins of 18 rows north and south carry the supply
 # buses; 21 sites on the west leave the pixel pins a short way in. A strip
 # of 125 sites, one strap pitch, holds the pixel ports' buffers west of the
 # column, and the east column of 521 sites holds the queue and the top's own
 # logic.
-export DIE_AREA = 0 0 2192.64 4985.82
-export CORE_AREA = 10.08 68.04 2182.56 4917.78
+export DIE_AREA = 0 0 2192.64 4743.9
+export CORE_AREA = 10.08 68.04 2182.56 4675.86
 export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
