@@ -98,3 +98,9 @@ reason = "the chains are stitched after the floorplan, so the RTL ties scan_out 
 top = "sdt_head_tb"
 files = ["tb/sdt_head_tb.sv"]
 plusargs = ["+test=drain"]
+
+# GOALS
+# Release 1.2's power aim at the workload, 30% under revision 3's 39.15 mW.
+[[goal]]
+figure = "power_mw"
+max = 27.4

@@ -6,3 +6,10 @@ design = "designs/shimla_sdt.json"
 synth = "build/shimla_sdt/synth/shimla_sdt.v"
 def = "build/shimla_sdt/routed/shimla_sdt.def"
 gds = "build/shimla_sdt/routed/shimla_sdt.gds"
+
+# GOALS
+# Release 1.2's power aim for the chip at the workload, 30% under revision
+# 3's 161.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 113.0
