@@ -7,7 +7,8 @@ a further reading of the plan. E1 to E5 are the findings of a review of the
 revision 2 change request (a metal-only ECO of the top), made before its
 mapping onto the spares; they are in the second table. B1 to B3, in the
 third table, were found in the bench before it was frozen for the power and
-area release. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
+area release, and P1 to P7, in the fourth, in a review of that release's
+plan. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
 at the ports, in the interface specification (Shimla-SDT interface). No
 requirement was eased.
 
@@ -357,3 +358,86 @@ bench of revision 2 and is covered in main's bench.
      - bench run marks (``late_peak_checks``), which fails if the starts do
        not straddle the rise of DRAINED or if the counts lag
 
+
+Power and area release
+----------------------
+
+P1 to P7 were found in a review of the plan's power and area recovery for
+release 1.2 (Shimla-SDT plan, section Release 1.2), made with the
+requirements, the plan and revision 3's power baseline before the work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - serious
+     - A clock gate as the leaf driver of 8 scan flops over three rows
+       (about 90 um of wire, 37 fF) gives about 0.16 ns of clock-pin slew at
+       typical from ``sg13g2_slgcp_1``, the one gate that scan can open,
+       against the sign-off's 150 ps, and its delay moves by 0.09 ns between
+       4 and 8 flops.
+     - Synthesis gives a gate four to seven registers. The tree script
+       moves each gate to the middle of its registers and lets it drive them
+       directly only under 34 fF of estimated load, else through one buffer;
+       ungated registers get a leaf buffer for up to seven flops.
+     - sign-off's clocks and electrical checks at every corner; the worst
+       clock-pin slew and the gates' fanout in ``runs/clock_tree.rst`` and
+       ``runs/power_recovery.rst``
+   * - P2
+     - serious
+     - The tree's cell count left out the gates; with them and one stage
+       after each gate, the 1.6 ns insertion margin is mostly used.
+     - Buffers and inverters are counted apart from the gates, and the
+       insertion aim includes the stage after the gate.
+     - ``make baseline`` on the final layout: tree cells by master, levels,
+       insertion and spread at slow (``runs/power_recovery.rst``)
+   * - P3
+     - serious
+     - The window's saving was overstated: the view region holds 20 beats,
+       so 360 of its 1,152 flops keep shifting, and no budget by group
+       showed where the power aim came from.
+     - 2.5 mW carried for the window and a budget by group (clock network
+       6.5, registers 8.5, gates 0.6, logic 0.7, SRAMs 3.42 mW).
+     - ``make baseline`` after the change, group against budget
+       (``runs/power_recovery.rst``)
+   * - P4
+     - serious
+     - The frozen bench can't tell a one-beat from a two-beat pop at the
+       ports (partition mutant 24 survives), so a window rebuilt with a
+       single ring read would pass it.
+     - An assertion in the window: after a pop of two the held view equals
+       the old one moved by two (and by one after a pop of one).
+     - bench runs with the assertion live, seen to fail once on a broken
+       ring read; the bench and mutant runs of both levels on the changed
+       RTL before any layout (``runs/window_ring.rst``)
+   * - P5
+     - minor
+     - Utilization at the old outline after the change was given as 46.6%;
+       it is near 49%, which would have sized the top's first floorplan
+       about 5% short.
+     - Figure corrected, and the outline derived again from a routed
+       layout of the recovered netlist.
+     - ``make check-layout-head`` on the new outline
+       (``runs/outline_1.2.rst``)
+   * - P6
+     - minor
+     - The flow's 2 ohm a via cut comes from its RC script, the technology
+       LEF gives 20 ohm for Via1 to Via4, and the plan named the wrong value
+       to copy.
+     - The flow takes the values that the sign-off's extraction uses.
+     - one path's delay before and after, flow against sign-off
+       (``runs/flow_rc.rst``)
+   * - P7
+     - minor
+     - The plan called the beats kept in place "older" (the oldest sit at
+       the head, in the view region) and gave five or six levels of branching
+       where four reach every sink.
+     - Wording corrected.
+     - none needed

@@ -413,8 +413,10 @@ mean arrival at the partitions' registers lies within about 0.19 ns of the
 mean at the top's registers (see Port budgets). The flat timing script checks
 this across the hierarchy.
 
-Clock gates are ``sdt_clock_gate`` on ``sg13g2_slgcp_1``, whose test enable
-opens them during scan shift.
+Clock gates are ``sg13g2_slgcp_1``, whose test enable opens them during scan
+shift: those of the event FIFO and the pixel input stand in the RTL as
+``sdt_clock_gate``, and synthesis puts one on every other set of four to
+seven registers that share an enable (Release 1.2 below).
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +714,9 @@ Floorplan
 Utilization is counted as placed after the clock tree: standard cells
 (buffers, clock tree, spares and antenna diodes included, fill and decap not)
 and macros over the core area. The partition outline is fixed at RTL freeze
-(see RTL freeze below).
+(see RTL freeze below). The sizes in this section are those of release 1.0;
+release 1.2 sized the outline again (Release 1.2, Outline), with the same
+placement of macros, pins and partitions.
 
 Partition
 ~~~~~~~~~
@@ -931,16 +935,18 @@ result, and none is covered by a failing test yet.
 RTL freeze
 ----------
 
-RTL freeze is declared on the RTL of commit b135cd1, the last commit that
-changed ``rtl/``. The first whole sign-off runs and the routed layouts of both
-levels called for no RTL change. From freeze on, an RTL change needs a reason
-from a report, a review or a failing test, given in its commit message, and
-line and branch coverage runs in CI.
+Release 1.0's RTL freeze was declared on the RTL of commit b135cd1, with the
+partition outline of 1,862.4 x 1,198.26 um (core 1,852.8 x 1,190.7 um).
 
-The partition outline is fixed with it at 1,862.4 x 1,198.26 um (core
-1,852.8 x 1,190.7 um), derived under Floorplan above. The top widens by the
-same 62.4 um. A layout check of our own holds the routed partition to 51.5
-to 52.5% after the tree and fails on a core cut back to the earlier width
+Revision 3's RTL freeze, for release 1.2, is declared on the RTL of commit
+39c11a9, the ring window, which is the last commit that changes ``rtl/``.
+The partition outline is fixed with it at 1,862.4 x 1,145.34 um (core
+1,852.8 x 1,137.78 um, 301 rows of 3,860 sites), a die area of 2,133,092
+um2, derived under Release 1.2 below. The top's die is 2,192.64 x 4,743.9
+um. From freeze on, an RTL change needs a reason from a report, a review or
+a failing test, given in its commit message, and line and branch coverage
+runs in CI. A layout check of our own holds the routed partition to 51.5 to
+52.5% after the tree and fails on a core cut back to a narrower width
 (``tests/cases/layout_outline_narrow.tcl``).
 
 Sizes against the estimates
@@ -1282,6 +1288,105 @@ The estimate of 77,000 was the synthesized estimates multiplied out
 (4 × 16,000 + 13,000). Counted that way the design comes to 127,994 cells
 (4 × 31,333 + 2,662). Layout then adds 32,000 cells of repair and port
 buffers, clock tree, spare groups, ties and diodes.
+
+Release 1.2
+-----------
+
+Release 1.2 takes back the power and area that release 1.0's netlist and
+clock trees gave away, with revision 3's function, ports and bench. The
+bench stands frozen, so each change below was judged by the same workload.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0's partition netlist had 43 gates for 1,596 register bits, while
+3,273 bits held through an enable multiplexer. The cause was two bounds in
+the flow's constraints: the asynchronous bound on ``rst_n`` and a 40 ns
+bound on ``test_mode``. Every register's clear comes through the reset
+bypass (``test_mode ? rst_n : stage2``), and synthesis keeps an enable as a
+multiplexer when the register's clear lies on a path with an exception. The
+flow's constraints now time both as ports (``rst_n`` at half the period
+against the clock, ``test_mode`` at its port budget), and the sign-off modes
+keep the asynchronous bound. Synthesis gates sets of four to seven bits, and
+each gate drives its registers directly (``runs/clock_gating.rst``).
+
+Residual window
+~~~~~~~~~~~~~~~
+
+The beat store shifted all 64 entries on each pop. Only the 20 beats at the
+head that the view can reach (``win_offset`` up to 15, plus five) still
+shift. Younger beats are written once into a ring of 44 slots, each slot
+loaded only in its write cycle, and read once through two ring pointers as
+they move up into the head region. Every port of the window behaves as
+before, cycle for cycle, and an assertion checks that a pop of two (or one)
+moves the held view by exactly two (or one) beats, which the bench can't see
+at the ports (``runs/window_ring.rst``).
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by our own script ahead of the tree step, which only keeps
+it (``flow/sdt_head/clock_tree.tcl``, ``runs/clock_tree.rst``). Every
+register and macro clock pin sits eight cells from the ``clk`` pin:
+
+* a trunk buffer beside the pin on the east edge;
+* a spine inverter in the middle of the logic band and two half-spine
+  inverters, on Metal4 and Metal5;
+* ten taps along the middle of the band, 185 um apart;
+* three levels of buffers in each tap's column;
+* the leaf driver: a clock gate, moved to the middle of its registers, or a
+  leaf buffer for up to seven ungated flops.
+
+A gate whose estimated load passes 34 fF drives one buffer and sits a level
+higher, and the event FIFO's gates, whose registers spread over the FIFO,
+drive a ``sg13g2_buf_16`` and leaf buffers. No net drives more than eight
+pins. The script then sizes each level against the arrival at the leaf
+drivers. The aims are at most 1,000 buffers and inverters, gates counted
+apart, at most 14 levels, 1.6 ns of insertion at slow with the stage after
+the gate, and a spread of 0.18 ns.
+
+Top clock
+~~~~~~~~~
+
+The partitions' clock pins hang on a trunk of ``sg13g2_buf_16`` of their
+own. The top's own registers join the trunk at the buffer nearest them,
+behind delay stages chosen by timing so that they see the clock with the
+partitions' registers (the pin arrival plus the insertion that the view
+gives). The stock tree builder builds the top's own trees below that
+(``flow/shimla_sdt/clock_tree.tcl``, ``runs/top_clock.rst``).
+
+Outline
+~~~~~~~
+
+A routed layout of the recovered netlist on the old core took 1,093,618 um2
+(49.6%). At 52% the core needs 300.3 rows of 1,852.8 um. 300 rows overflowed
+on 30 edges at global route and 301 rows on 12, so the core has 301 rows.
+The SRAM strips stay on the north and south edges, the pixel pins on the
+west edge and every other pin on the east edge (``runs/outline_1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - partition core, 301 rows of 3,860 sites
+     - 1,852.8 x 1,137.78 um
+   * - partition die
+     - 1,862.4 x 1,145.34 um (2,133,092 um2)
+   * - top die, 4 x 301 + 3 x 5 + 2 x 18 rows high
+     - 2,192.64 x 4,743.9 um
+   * - channels between partitions
+     - 18.9 um
+
+Flow corrections
+~~~~~~~~~~~~~~~~
+
+* The flow reads our RC values (``flow/sdt_head/rc.tcl``): 20 ohm a cut on
+  Via1 to Via4, 4.0 and 2.2 ohm on TopVia1 and TopVia2, and the wire
+  resistance of the kit's extraction rules, which are the values that the
+  sign-off's extraction uses (``runs/flow_rc.rst``).
+* Both levels are filled by one script, which places every fill shape that
+  fits, largest first, in rounds (``runs/fill.rst``).
 
 Revisions
 ---------
