@@ -74,14 +74,15 @@ proc clock_tree_output {inst} {
 }
 
 # One buffer at (x, y) drives the loads of an item list and returns the item
-# of its own input.
+# of its own input. Its net takes another name, since a Verilog module can't
+# give a cell and a net the same one.
 proc clock_tree_buffer {master_name name x y loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [clock_tree_output $buffer] connect $net
   foreach item $loads {
@@ -402,7 +403,7 @@ foreach net [$block getNets] {
 # The trunk, the spine and the taps keep to Metal4 and Metal5. The command
 # that holds a net to its layers is the router's own, so it stands with the
 # tool settings.
-set ::clock_tree_upper_nets [get_nets {clk_trunk clk_spine clk_half_* clk_tap_*}]
+set ::clock_tree_upper_nets [get_nets {clk_trunk_net clk_spine_net clk_half_*_net clk_tap_*_net}]
 set ::clock_tree_upper_layers Metal4-Metal5
 source $::env(CLOCK_LAYERS_TCL)
 detailed_placement
