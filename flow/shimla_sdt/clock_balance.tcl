@@ -19,8 +19,8 @@ set dbu [$block getDbUnitsPerMicron]
 set ::partition_master sdt_head
 set ::trunk_master sg13g2_buf_16
 set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set balance_high 0.0
-set balance_low -0.16
+set balance_high 0.08
+set balance_low -0.08
 set balance_aim [expr {($balance_high + $balance_low) / 2}]
 set pin_offset [expr {6 * $dbu}]
 
@@ -60,7 +60,7 @@ proc partition_offsets {corner} {
   return $offsets
 }
 
-# The mean over the partitions at the corner where they are later.
+# The mean over the partitions and over both corners.
 proc mean_offset {} {
   estimate_parasitics -placement
   set means {}
@@ -68,7 +68,7 @@ proc mean_offset {} {
     set offsets [partition_offsets $corner]
     lappend means [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
   }
-  return [tcl::mathfunc::max {*}$means]
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 }
 
 proc item {iterm} {
@@ -90,7 +90,7 @@ proc trunk_buffer {name x y loads} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   foreach item $loads {
