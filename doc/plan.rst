@@ -942,7 +942,7 @@ Revision 3's RTL freeze, for release 1.2, is declared on the RTL of commit
 39c11a9, the ring window, which is the last commit that changes ``rtl/``.
 The partition outline is fixed with it at 1,862.4 x 1,145.34 um (core
 1,852.8 x 1,137.78 um, 301 rows of 3,860 sites), a die area of 2,133,092
-um2, derived under Release 1.2 below. The top's die is 2,192.64 x 4,743.9
+um2, derived under Release 1.2 below. The top's die is 2,192.64 x 4,774.14
 um. From freeze on, an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message, and line and branch coverage
 runs in CI. A layout check of our own holds the routed partition to 51.5 to
@@ -1373,8 +1373,8 @@ west edge and every other pin on the east edge (``runs/outline_1.2.rst``).
      - 1,852.8 x 1,137.78 um
    * - partition die
      - 1,862.4 x 1,145.34 um (2,133,092 um2)
-   * - top die, 4 x 301 + 3 x 5 + 2 x 18 rows high
-     - 2,192.64 x 4,743.9 um
+   * - top die, 4 x 303 + 3 x 5 + 2 x 18 rows high
+     - 2,192.64 x 4,774.14 um
    * - channels between partitions
      - 18.9 um
 

@@ -89,9 +89,9 @@ Outline
    * - Revision 3 die
      - 1,862.4 x 1,198.26 um (2,231,635 um2)
 
-The top follows: four partitions of 301 rows with channels of five rows
-make a column of 1,219 rows, so the top's die is 2,192.64 x 4,743.9 um,
-242 um shorter, with its strip, east column and margins unchanged and its
+The top follows: four partitions of 303 rows (their die) with channels of five rows
+make a column of 1,227 rows, so the top's die is 2,192.64 x 4,774.14 um,
+211.68 um shorter, with its strip, east column and margins unchanged and its
 north supply taps moved with the edge.
 
 The utilization of the final layout is in ``runs/power_recovery.rst``.

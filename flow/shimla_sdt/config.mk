@@ -33,14 +33,14 @@ export LAYER_PARASITICS_FILE = $(PARTITION_DIR)/rc.tcl
 export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
 
 # FLOORPLAN
-# Four partitions of 301 rows stand in one column with 5 rows between them,
-# 1,219 rows in all. Margins of 18 rows north and south carry the supply
+# Four partitions of 303 rows stand in one column with 5 rows between them,
+# 1,227 rows in all. Margins of 18 rows north and south carry the supply
 # buses; 21 sites on the west leave the pixel pins a short way in. A strip
 # of 125 sites, one strap pitch, holds the pixel ports' buffers west of the
 # column, and the east column of 521 sites holds the queue and the top's own
 # logic.
-export DIE_AREA = 0 0 2192.64 4743.9
-export CORE_AREA = 10.08 68.04 2182.56 4675.86
+export DIE_AREA = 0 0 2192.64 4774.14
+export CORE_AREA = 10.08 68.04 2182.56 4706.1
 export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -81,7 +81,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # goes in before global routing, since the partition's abstract carries no
 # antenna values. Decap fills the row gaps before detailed routing; the fill
 # cells that close the rest after it carry none, which would break Metal1
-# spacing to the wires already drawn.
+# spacing to the wires already drawn. The antenna repair after detailed
+# routing takes decap out for its diodes, so its gaps get decap again.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/block_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap_after_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
