@@ -61,7 +61,7 @@ TOP_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST_$(TOP)) $(LAYOUT_SDC_$(TOP)) $(call layo
   $(call head_scripts,tracks.tcl fastroute.tcl scan_replace.tcl scan_clock.tcl strap_grid.tcl rc.tcl)
 TOP_PLACE_INPUTS = $(call top_scripts,scan_stitch.tcl) $(call head_scripts,scan_stitch.tcl scan_clock.tcl)
 TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl clock_tree.tcl post_cts.tcl clock_balance.tcl)
-TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl)
+TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl decap_after_route.tcl)
 TOP_FINAL_INPUTS = $(call head_scripts,fill.py)
 
 # A stage's stamp hashes its inputs and its part of the config.mk.
