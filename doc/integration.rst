@@ -3,8 +3,8 @@ Shimla-SDT integration notes
 
 Shimla-SDT is delivered as one hard block, ``shimla_sdt``, for the chip that
 carries the four-head printbar's inspection processor. It holds four copies of
-the partition ``sdt_head`` and 17 SRAMs. The block is 2,192.64 x 4,985.82 um
-(10.93 mm²), with its core at (10.08, 68.04) to (2,182.56, 4,917.78) um. The
+the partition ``sdt_head`` and 17 SRAMs. The block is 2,192.64 x 4,774.14 um
+(10.47 mm²), with its core at (10.08, 68.04) to (2,182.56, 4,706.1) um. The
 partitions stand in one column, head 0 at the north, and the top's own logic
 and the event queue SRAM in a strip along the east edge.
 
@@ -166,7 +166,7 @@ Supply
 
 One supply, VDD and VSS, at 1.2 V typical (1.08 V slow, 1.32 V fast). The
 SRAM array supply is joined to VDD inside the block. The supply enters through
-six TopMetal2 taps a rail, three on the north edge (y = 4,964.8 um) and three
+six TopMetal2 taps a rail, three on the north edge (y = 4,753.12 um) and three
 on the south edge (y = 19.02 um), where the chip's grid lands:
 
 .. list-table::
@@ -221,14 +221,14 @@ names the commit that the released set was built from.
      - all
      - ``make handoff``
    * - ``shimla_sdt.lef``
-     - abstract, 2,192.64 x 4,985.82 um: signal pins on Metal2 and Metal3,
+     - abstract, 2,192.64 x 4,774.14 um: signal pins on Metal2 and Metal3,
        six 20 um VDD and six VSS taps on TopMetal2 on the north and south
        edges, Metal1 to TopMetal2 blocked over the die, gate and diffusion
        antenna areas on every signal pin
      - all
      - ``make handoff``
    * - ``sdt_head.lef``
-     - abstract, 1,862.4 x 1,198.26 um: signal pins on Metal3, VDD and VSS
+     - abstract, 1,862.4 x 1,145.34 um: signal pins on Metal3, VDD and VSS
        straps on TopMetal1, Metal1 to TopMetal1 blocked, antenna areas on
        every signal pin
      - all
@@ -282,15 +282,24 @@ Revisions
 ---------
 
 Release 1.0 is revision 1, and release 1.1 revision 2, a metal-only change of
-the 1.0 top whose notes stand at the tag ``v1.1``. Main builds revision 3, a
-new mask set on every layer. For the chip, revision 3 differs from revision 1
-as follows (Shimla-SDT interface, sections Revision 2 and Revision 3):
+the 1.0 top whose notes stand at the tag ``v1.1``. Release 1.2 is revision 3,
+a new mask set on every layer. For the chip, release 1.2 differs from
+release 1.1 as follows:
 
 * CHIP_ID reads 0x5344_5403 and the TAP's IDCODE 0x305D_7001 (version field
   ``[31:28]`` = 3). The chip's BSDL takes the new IDCODE; the boundary
-  register is unchanged.
-* GLOBAL_STATUS bit 9 is QUEUE_FULL, cleared by writing 1 to it. A write to
-  GLOBAL_STATUS gets OKAY; every other global write still gets ERROR.
-* Ports, pins, outline and supply taps are those of release 1.0. The
-  partition's layout and views are release 1.0's. The top is placed and
-  routed again, so its netlist, parasitics, timing views and GDS are new.
+  register is unchanged. GLOBAL_STATUS bit 9 (QUEUE_FULL) and the accepted
+  GLOBAL_STATUS write behave as in release 1.1 (Shimla-SDT interface,
+  sections Revision 2 and Revision 3).
+* The block is 211.68 um shorter: 2,192.64 x 4,774.14 um, with each partition
+  at 1,862.4 x 1,145.34 um. The width, the south supply taps and the taps'
+  x positions are unchanged, and the north taps are at y = 4,753.12 um.
+* Pins keep their edges and their order. The pixel pins stand level with
+  their own partition's pixel pins, and the east and south pins are spread
+  by the same rules along the shorter edges, so every pin except the south
+  edge's has a new y; the LEF gives each position.
+* The clocks' insertion and the block's power are those of the table under
+  Clocks and resets and of the README. The port budgets are unchanged and
+  still count from the mean arrival.
+* Every view is new: GDS, LEF, Liberty at each corner, netlists, SPEF and
+  SDC.
