@@ -33,3 +33,9 @@ cts-sdt_head-balanced,2026-12-23,842383a,clock tree,0.930,0.00,0.100,,,1093190,"
 route-sdt_head-designed-tree,2026-12-23,842383a,GDS,0.958,0.00,0.055,,,,"signoff --only clocks,slack,electrical PASS; clock skew 0.192 ns and port skew 0.106 ns at slow, clock-pin slew 129.6 ps at typical; rest of sign-off not run"
 route-sdt_head-rc,2026-12-23,fec4da6,final database,1.009,0.00,0.047,,0,1110760,"RC values of flow/sdt_head/rc.tcl, same netlist; sign-off --only slack; the flow read 1.019 ns, 0.990 with the platform's values"
 fill-sdt_head,2026-12-23,55cec64,GDS fill,,,,,0,,"main's routed partition refilled; kit's density deck passes, Metal5 53.28%; 61.30% and M5.k without the ceiling; 11.5 min"
+trial-L1,2026-12-23,72a6d7c,GDS,0.99,0.00,,,0,678529,"gated netlist at the revision 3 outline, stock tree (2248 buffers and inverters, 23 levels); sign-off --only power 22.87 mW; make baseline 18.39 mW, 4899 bits behind gates (runs/clock_gating.rst)"
+trial-T1,2026-12-23,72a6d7c,GDS,0.24,0.00,,,,,"top on trial L1's partition, stock trees, 61 gates for 392 bits; sign-off --only power 3.28 mW own; make baseline 76.34 mW for the chip"
+trial-L3,2026-12-23,25b7dee,GDS,0.86,0.00,,,0,662109,"ring window, designed tree and new RC values at the 315-row core: 49.57% after the tree, the outline's sizing run (runs/outline_1.2.rst)"
+outline-o300,2026-12-23,25b7dee,GDS,0.79,0.00,,30,0,663704,"300-row core: 52.13%, global-route overflow on 30 edges, tightest gcell 97%"
+outline-o301,2026-12-23,25b7dee,GDS,1.05,0.00,,12,0,659137,"301-row core: 51.74%, global-route overflow on 12 edges, tightest gcell 95%; frozen"
+route-shimla_sdt,2026-12-24,2b7f07a,GDS,0.92,0.00,,,2560,,"column sized by the partition's core rows, not its die: u_head3 30 um into the south margin, 2560 router violations on TopVia2 and TopMetal1; one antenna-repair gap without decap"
