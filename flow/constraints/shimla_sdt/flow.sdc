@@ -31,3 +31,10 @@ set_input_delay {*}$reset_fabric -min 0.0 [get_ports hresetn]
 set_input_delay {*}$reset_jtag -max 25.0 [get_ports trst_n]
 set_input_delay {*}$reset_jtag -min 0.0 [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
+
+# EVENT OUTPUTS
+# Flat timing counts the port budgets from the mean arrival over every
+# register, the partitions' included, which at the fast corner stands up to
+# 0.2 ns after the top's own. The event outputs leave from the top's own
+# registers, so repair keeps 0.25 ns more hold on them than the budget asks.
+set_output_delay {*}$reset_core -min -0.25 [get_ports {evt_data[*] evt_valid}]
