@@ -223,6 +223,21 @@ flat-timing-top: $(top_stages)/6_final $(TOP_VIEWS)/sdt_head_slow.lib $(TOP_VIEW
 	$(flat_fast)
 	@for report in $(FLAT_DIR)/*.rpt; do \
 	  printf '%-28s %s\n' $$(basename $$report .rpt) "$$(grep -m4 -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; done
+	@$(call flat_verdict,$(FLAT_DIR)/*.rpt)
+
+# Every mode and corner has its report, and no worst slack is negative. The
+# verdict must fail on the fast report of a top whose event outputs missed
+# hold by 0.154 ns.
+flat_verdict = test $$(ls $(1) | wc -l) -eq 8 && ! grep -H -E '^worst slack (max|min) -' $(1)
+
+.PHONY: check-flat-timing-bad
+check-flat-timing-bad: flat-timing-top
+	rm -rf build/$(TOP)/flat_bad && mkdir -p build/$(TOP)/flat_bad
+	cp $(FLAT_DIR)/*.rpt build/$(TOP)/flat_bad/
+	cp tests/cases/flat_timing_hold_fast.rpt build/$(TOP)/flat_bad/func_fast.rpt
+	if $(call flat_verdict,build/$(TOP)/flat_bad/*.rpt) > build/$(TOP)/flat_bad/verdict.log 2>&1; then \
+	  echo "the flat timing verdict passed a negative hold slack"; false; fi
+	grep -F "func_fast.rpt:worst slack min -0.154" build/$(TOP)/flat_bad/verdict.log
 
 # BAD LAYOUTS
 # Each check must fail on its bad case from tests/cases and name the fault:
