@@ -212,7 +212,7 @@ SIGNOFF_FLAGS ?=
 signoff: final-sdt_head views-sdt_head gds-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head check-layout-head-bad
 	$(MAKE) check-masks-bad
-	$(MAKE) flat-timing-top
+	$(MAKE) flat-timing-top check-flat-timing-bad
 	$(MAKE) check-dft check-dft-bad check-bist-sdf check-bist-sdf-bad $(ROUTED_DFT)
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head $(SIGNOFF_FLAGS)
 	signoff run signoff/shimla_sdt.toml --out build/signoff/shimla_sdt $(SIGNOFF_FLAGS)
