@@ -38,3 +38,11 @@ set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
 # 0.2 ns after the top's own. The event outputs leave from the top's own
 # registers, so repair keeps 0.25 ns more hold on them than the budget asks.
 set_output_delay {*}$reset_core -min -0.25 [get_ports {evt_data[*] evt_valid}]
+
+# SCAN INPUTS
+# Shift mode times scan_in with a minimum delay of 0 against the core
+# clock, and the partitions' registers behind their scan_in pins see the
+# clock after the top's own at the fast corner. Repair keeps that hold here,
+# so the idle bound's hold exception on scan_in is taken back.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}$reset_core -min 0.0 [get_ports {scan_in[*]}]
