@@ -1,0 +1,122 @@
+Release 1.2 sign-off
+====================
+
+Release 1.2 was signed off in a clean clone of main with the locked limits
+beside it and an empty ``build/``, with ``make signoff
+SIGNOFF_FLAGS=--record``.
+
+Runs
+----
+
+The first run, at commit 4f57945, was stopped when a sign-off of the
+working tree showed the partition's netlist unreadable, and the second, at
+2b7f07a, stopped at the top's layout check. These runs and layouts of the working tree beside them showed four faults,
+all mended in the layout scripts:
+
+- The partition's tree named each buffer's net after the buffer, which a
+  Verilog module can't hold. The sign-off's netlist reader stopped on
+  ``clk_branch_1``, and 968 clock nets had no parasitics in its timing. The
+  nets now end in ``_net``.
+- The top's column was sized by the partition's 301 core rows rather than
+  its 303 die rows, so ``u_head3`` stood 30 um inside the south supply
+  margin, where the router left 2,560 violations on TopVia2 and TopMetal1.
+- Balanced at the fast corner alone, the top left the partitions' registers
+  0.525 ns ahead of its own at slow, against the layout check's 0.30 ns. It
+  now balances on the mean of both corners.
+- The router's antenna repair took decap out for its diodes and left a gap
+  of 2.4 um without decap. A hook after detailed routing puts decap back.
+
+The third run, at commit cda4aaa with the fixes above, passed the own
+checks, and its partition sign-off ran to its end (below). Its flat timing then
+showed the event outputs 0.154 ns short of hold at the fast corner, which
+the flat timing target printed but did not fail on, and a quick sign-off of
+the top found six shift-mode hold misses of up to 0.035 ns on the scan
+inputs. Both were mended in the top's flow constraints (commits 9d4e045 and
+daf172f), and the flat timing target now fails on a negative slack
+(e7b9c40). Those commits change the top's inputs alone, so in the same clone
+we pulled them, rebuilt the top from its synthesis (``make gds-top``), and
+ran every step of ``make signoff`` that reads the top again: the top's and
+the partition's layout checks with their bad cases, the mask comparison's
+bad cases, flat timing with its bad case (its first attempt read the top's
+netlist from a sign-off run that had started on the old top and was
+stopped, and failed; that folder was removed and flat timing ran on the
+flow's netlists, as in a fresh run), the scan, four-state, BIST and TAP
+runs on the routed netlists, the top's whole run with ``--record``, the
+layout reports and the hand-off set.
+
+The partition's whole run ended::
+
+    SIGNOFF PASS sdt_head: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's whole run with ``--record`` was still running when this record was
+committed. These checks had reported, each passing: lock, size, design,
+structure, equiv, crossings, antenna, placement, parasitics, electrical,
+slack, corners, rtl, clocks, constrained, exceptions, grid, sdc, bench,
+coverage, macros, gatesim, power and ir (0.17% on VDD and 0.09% on VSS from
+the six taps a rail). drc, lvs, routing, mutants and the record had not, so
+the top is not signed off here, and ``runs/signoff.csv`` holds the
+partition's new rows beside the top's rows of revision 3.
+
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sdt_head``
+     - ``shimla_sdt``
+   * - Setup slack, slow
+     - +1.033 ns
+     - +0.964 ns
+   * - Hold slack, fast
+     - +0.032 ns
+     - +0.066 ns
+   * - Shift setup, slow
+     - +1.743 ns
+     - +3.676 ns
+   * - Flat timing, setup at slow and hold at fast
+     -
+     - +0.906 and +0.066 ns
+   * - Clock insertion at slow, skew, port-register skew, clock-pin slew at typical
+     - 1.387 ns, 0.171 ns, 0.078 ns, 126.5 ps
+     - 2.090 ns, , 0.033 ns, 54.5 ps
+   * - Power at the workload, typical
+     - 20.76 mW
+     - not reported when this was committed
+   * - Static IR drop
+     - 0.022%
+     - 0.17% (VDD), 0.09% (VSS)
+   * - Coverage, lines and branches
+     - 99.6% and 99.5%
+     - pass
+   * - Mutants
+     - 27 of 30 (90%), 18 of 20 in control; 26 of 30 by the top's bench alone
+     - not reported when this was committed
+   * - Utilization after the tree
+     - 51.74%
+     -
+   * - Scan
+     - 18 chains, 361 or 362 flops, SCAN PASS
+     - 76 chains, 26,599 flops, at most 362, SCAN PASS
+   * - BIST and TAP on the routed netlist, zero delay, slow and fast SDF
+     -
+     - BIST PASS, IDCODE 0x305D_7001
+
+The top's timing figures come from signoff run --only parasitics,clocks,slack,electrical,sdc,constrained,exceptions on a layout built from the same commit in the working tree, whose DEF is byte for byte the clone's. The top's clock
+skew figure is left out here, since the timer's figure counts the partitions'
+pins.
+
+
+What was not run
+----------------
+
+- The end of the top's whole run (drc, lvs, routing, mutants, record), and
+  after it ``make reports``, ``make check-reports-bad``, ``make handoff`` and
+  ``make handoff-bad`` for this layout.
+- ``make release`` (``signoff run --release`` on both levels).
+- ``make unit-sizes`` on release 1.2.
+- The hand-off views were not read in a chip-level tool, and the hand-off
+  LVS netlist was not compared with the GDS outside the sign-off's lvs.
+
