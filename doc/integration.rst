@@ -80,19 +80,20 @@ Clocks and resets
    * - ``clk``
      - 115 MHz
      - ``rst_n``
-     - 2.7 to 3.4 ns, the partitions' registers included
+     - 2.0 to 2.4 ns, the partitions' registers included
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.6 to 0.7 ns
+     - 0.5 to 0.6 ns
    * - ``tck``
      - 20 MHz
      - ``trst_n``
-     - 1.3 to 1.5 ns
+     - 0.8 ns
 
 The three clocks are asynchronous to each other, and every crossing is
-synchronized inside the block. The insertion figures come from the layout
-reports (``make reports``); the port budgets already count from the mean
+synchronized inside the block. The insertion figures come from ``make
+baseline`` on release 1.2's layouts (``runs/power_recovery.rst``), the
+partitions' registers as their clock pin's arrival plus their own tree; the port budgets already count from the mean
 arrival, so the chip needs no latency of its own on these clocks. Each reset
 may be asserted at any time, asynchronously, and its release is synchronized
 inside the block, so the chip needs no reset sequencing. A reset of one
