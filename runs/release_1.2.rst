@@ -52,8 +52,9 @@ The top's whole run with ``--record`` was still running when this record was
 committed. These checks had reported, each passing: lock, size, design,
 structure, equiv, crossings, antenna, placement, parasitics, electrical,
 slack, corners, rtl, clocks, constrained, exceptions, grid, sdc, bench,
-coverage, macros, gatesim, power and ir (0.17% on VDD and 0.09% on VSS from
-the six taps a rail). drc, lvs, routing, mutants and the record had not, so
+coverage, macros, gatesim, power, ir (0.17% on VDD and 0.09% on VSS from
+the six taps a rail) and mutants (27 of 30 and 15 of 20 in control). drc,
+lvs, routing and the record had not, so
 the top is not signed off here, and ``runs/signoff.csv`` holds the
 partition's new rows beside the top's rows of revision 3.
 
@@ -93,7 +94,7 @@ Figures
      - pass
    * - Mutants
      - 27 of 30 (90%), 18 of 20 in control; 26 of 30 by the top's bench alone
-     - not reported when this was committed
+     - 27 of 30 (90%), 15 of 20 in control (75%)
    * - Utilization after the tree
      - 51.74%
      -
@@ -112,7 +113,7 @@ pins.
 What was not run
 ----------------
 
-- The end of the top's whole run (drc, lvs, routing, mutants, record), and
+- The end of the top's whole run (drc, lvs, routing, record), and
   after it ``make reports``, ``make check-reports-bad``, ``make handoff`` and
   ``make handoff-bad`` for this layout.
 - ``make release`` (``signoff run --release`` on both levels).

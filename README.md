@@ -45,8 +45,8 @@ and the top's whole run with `--record` was still running when this was
 committed: every check that had reported by then passed (lock, size,
 design, structure, equiv, crossings, antenna, placement, parasitics,
 electrical, slack, corners, rtl, clocks, constrained, exceptions, grid,
-sdc, bench, coverage, macros, gatesim, power, ir), while drc, lvs,
-routing, mutants and the record had not reported, so `shimla_sdt` is not
+sdc, bench, coverage, macros, gatesim, power, ir, mutants), while drc,
+lvs, routing and the record had not reported, so `shimla_sdt` is not
 signed off at this commit and its rows of `runs/signoff.csv` are still
 revision 3's (`runs/release_1.2.rst`). The top's timing figures below come
 from `signoff run --only parasitics,clocks,slack,electrical,sdc,constrained,exceptions`
@@ -106,7 +106,7 @@ README and `runs/`:
 | DRC and LVS | clean | clean | not reported when this was committed | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
 | Bench runs, coverage | all pass; 90% lines and branches | pass; 99.6% and 99.5% | 17 of 17 pass; coverage pass | whole runs |
-| Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | not reported when this was committed | whole runs, mutants |
+| Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | 27 of 30 (90%), 15 of 20 | whole runs, mutants |
 | Cells, synthesized | estimate 16,000 and 13,000 | 24,758 | 2,234 (synthesis count) (own) | whole runs, size |
 | Power, workload, typical corner (aim of release 1.2) | | 20.76 mW (at most 27.4) | not reported when this was committed (at most 113) | whole runs, power and goals |
 | Power by `make baseline`, typical (aim) | | 16.53 mW (at most 19.7) | 68.47 mW (at most 81.5) | `make baseline` |
@@ -116,7 +116,7 @@ README and `runs/`:
 Known weaknesses:
 
 - The mutant counts have little margin above the release bars (bar 26 of 30
-  and 14 of 20 in control logic): the partition's whole run reads 26 of 30 (86.7%) by the top's bench alone and 18 of 20 in control logic (27 of 30 with its own bench as well); the top's count of this release was not reported when this was committed, and the guard run on the changed RTL read 27 of 30 and 15 of 20 (`runs/window_ring.rst`). The draw follows the RTL's text,
+  and 14 of 20 in control logic): the partition's whole run reads 26 of 30 (86.7%) by the top's bench alone and 18 of 20 in control logic (27 of 30 with its own bench as well); the top's whole run reads 27 of 30 (90%) and 15 of 20 (75%) in control logic. The draw follows the RTL's text,
   so the ring window moved it: mutant 24 of revision 3 (one beat a cycle
   from the resampler) is drawn as 26 now and still survives, since the
   window's new assertion checks that the view moves by the beats popped and
@@ -134,7 +134,7 @@ Known weaknesses:
   history) and control 105 (the zone tracker's ready register left out of
   its busy term; DRAINED rises five cycles early with the same counts and
   data, and the specification does not give DRAINED's cycle).
-- Top survivors: those of the guard run on the changed RTL (`runs/window_ring.rst`); revision 3's survivors 29, 98 and 110 are proved to change nothing where their value is used (`make mutant-proofs`), and 29 is no longer drawn. Mutants 2 and 109 of revision 3's draw changed
+- Top survivors of this draw: 3, 15, 24 and control 97, 100, 102, 109 and 110, which were not gone through again. Revision 3's survivors 29, 98 and 110 were proved to change nothing where their value is used (`make mutant-proofs`), under that draw's numbering. Mutants 2 and 109 of revision 3's draw changed
   outcomes that the specification leaves open (a BIST start requested
   through the TAP while the core is in reset, and whether a head memory write
   cut by `rst_n` in its request cycle lands); those two gaps remain open.
