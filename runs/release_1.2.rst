@@ -82,7 +82,7 @@ Figures
      - +0.906 and +0.066 ns
    * - Clock insertion at slow, skew, port-register skew, clock-pin slew at typical
      - 1.387 ns, 0.171 ns, 0.078 ns, 126.5 ps
-     - 2.090 ns, , 0.033 ns, 54.5 ps
+     - 2.090 ns, not given, 0.033 ns, 54.5 ps
    * - Power at the workload, typical
      - 20.76 mW
      - not reported when this was committed
