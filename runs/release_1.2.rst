@@ -53,8 +53,8 @@ committed. These checks had reported, each passing: lock, size, design,
 structure, equiv, crossings, antenna, placement, parasitics, electrical,
 slack, corners, rtl, clocks, constrained, exceptions, grid, sdc, bench,
 coverage, macros, gatesim, power, ir (0.17% on VDD and 0.09% on VSS from
-the six taps a rail) and mutants (27 of 30 and 15 of 20 in control). drc,
-lvs, routing and the record had not, so
+the six taps a rail) and mutants (27 of 30 and 15 of 20 in control). drc and
+the record had not, so
 the top is not signed off here, and ``runs/signoff.csv`` holds the
 partition's new rows beside the top's rows of revision 3.
 
@@ -113,9 +113,9 @@ pins.
 What was not run
 ----------------
 
-- The end of the top's whole run (drc, lvs, routing, record), and
-  after it ``make reports``, ``make check-reports-bad``, ``make handoff`` and
-  ``make handoff-bad`` for this layout.
+- The end of the top's whole run (drc and the record). ``make reports``,
+  ``make check-reports-bad``, ``make handoff`` and ``make handoff-bad`` ran
+  on these layouts in the clone while it went on, and passed.
 - ``make release`` (``signoff run --release`` on both levels).
 - ``make unit-sizes`` on release 1.2.
 - The hand-off views were not read in a chip-level tool, and the hand-off

@@ -45,14 +45,16 @@ and the top's whole run with `--record` was still running when this was
 committed: every check that had reported by then passed (lock, size,
 design, structure, equiv, crossings, antenna, placement, parasitics,
 electrical, slack, corners, rtl, clocks, constrained, exceptions, grid,
-sdc, bench, coverage, macros, gatesim, power, ir, mutants), while drc,
-lvs, routing and the record had not reported, so `shimla_sdt` is not
+sdc, bench, coverage, macros, gatesim, power, ir, mutants, lvs, routing),
+while drc and the record had not reported, so `shimla_sdt` is not
 signed off at this commit and its rows of `runs/signoff.csv` are still
 revision 3's (`runs/release_1.2.rst`). The top's timing figures below come
 from `signoff run --only parasitics,clocks,slack,electrical,sdc,constrained,exceptions`
 on a layout of the same commit whose DEF is byte for byte the clone's.
-`signoff/pending` is empty. The layout reports and the hand-off set were not
-rebuilt for the top.
+`signoff/pending` is empty. The layout reports and the hand-off set of both
+levels (`make reports`, `make check-reports-bad`, `make handoff`, `make
+handoff-bad`) ran on these layouts in that clone while the top's whole run
+went on, and passed.
 
 `runs/power_recovery.rst` sets the new layouts against revision 3's
 baseline group by group, with the trees, the register bits behind gates and
@@ -61,9 +63,8 @@ comparison against release 1.1.
 
 Open on main:
 
-- The top's whole run with `--record`, the layout reports and the
-  hand-off set of the top were not finished on this commit, so the top is
-  not signed off.
+- The top's whole run with `--record` had not finished on this commit, so
+  the top is not signed off.
 - `make release` (`signoff run --release` on both levels) was not run on
   release 1.2, so the release bars are not yet judged.
 - The mutant counts have little margin above the release bars, and two
@@ -96,14 +97,14 @@ README and `runs/`:
 | Edges | pixels west, events and AHB-Lite east, test south | pixels west, the rest east | as specified | `make check-floorplan-top` |
 | Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 51.74% | | `make check-layout-head`; whole run, utilisation |
 | Channels between partitions | at most 30 um | | 18.9 um | `make check-floorplan-top` |
-| Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | routing check not reported when this was committed | whole runs, routing |
+| Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | as specified | whole runs, routing |
 | Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.022% | 0.17% (VDD), 0.09% (VSS) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
 | Metal and active fill | within the deck's density windows | clean | drc not reported when this was committed | whole runs, drc |
 | Decap in every row gap | every gap | 0 of 11,405 gaps without | 0 of 3,821 gaps without | `make check-layout-head`, `make check-layout-top` |
 | Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.16%, farthest flop 131.5 um | 9 groups, 0.98%, farthest flop 135.3 um of 629 | same |
-| DRC and LVS | clean | clean | not reported when this was committed | whole runs, drc and lvs |
+| DRC and LVS | clean | clean | LVS clean; DRC not reported when this was committed | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
 | Bench runs, coverage | all pass; 90% lines and branches | pass; 99.6% and 99.5% | 17 of 17 pass; coverage pass | whole runs |
 | Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | 27 of 30 (90%), 15 of 20 | whole runs, mutants |
