@@ -53,7 +53,7 @@ committed. These checks had reported, each passing: lock, size, design,
 structure, equiv, crossings, antenna, placement, parasitics, electrical,
 slack, corners, rtl, clocks, constrained, exceptions, grid, sdc, bench,
 coverage, macros, gatesim, power, ir (0.17% on VDD and 0.09% on VSS from
-the six taps a rail) and mutants (27 of 30 and 15 of 20 in control). drc and
+the six taps a rail), mutants (27 of 30 and 15 of 20 in control), lvs and routing. drc and
 the record had not, so
 the top is not signed off here, and ``runs/signoff.csv`` holds the
 partition's new rows beside the top's rows of revision 3.
