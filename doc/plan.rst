@@ -941,7 +941,7 @@ partition outline of 1,862.4 x 1,198.26 um (core 1,852.8 x 1,190.7 um).
 Revision 3's RTL freeze, for release 1.2, is declared on the RTL of commit
 39c11a9, the ring window, which is the last commit that changes ``rtl/``.
 The partition outline is fixed with it at 1,862.4 x 1,145.34 um (core
-1,852.8 x 1,137.78 um, 301 rows of 3,860 sites), a die area of 2,133,092
+1,852.8 x 1,137.78 um, 301 rows of 3,860 sites), a die area of 2,133,081
 um2, derived under Release 1.2 below. The top's die is 2,192.64 x 4,774.14
 um. From freeze on, an RTL change needs a reason from a report, a review or
 a failing test, given in its commit message, and line and branch coverage
@@ -1372,7 +1372,7 @@ west edge and every other pin on the east edge (``runs/outline_1.2.rst``).
    * - partition core, 301 rows of 3,860 sites
      - 1,852.8 x 1,137.78 um
    * - partition die
-     - 1,862.4 x 1,145.34 um (2,133,092 um2)
+     - 1,862.4 x 1,145.34 um (2,133,081 um2)
    * - top die, 4 x 303 + 3 x 5 + 2 x 18 rows high
      - 2,192.64 x 4,774.14 um
    * - channels between partitions

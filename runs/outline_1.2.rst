@@ -85,9 +85,9 @@ Outline
    * - Die, one row and ten sites of margin
      - 1,862.4 x 1,145.34 um
    * - Die area
-     - 2,133,092 um2 (2.133 mm2)
+     - 2,133,081 um2 (2.133 mm2)
    * - Revision 3 die
-     - 1,862.4 x 1,198.26 um (2,231,635 um2)
+     - 1,862.4 x 1,198.26 um (2,231,639 um2)
 
 The top follows: four partitions of 303 rows (their die) with channels of five rows
 make a column of 1,227 rows, so the top's die is 2,192.64 x 4,774.14 um,

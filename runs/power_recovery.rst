@@ -228,7 +228,7 @@ level's own, the partitions aside at the top:
      - 81,458 um2
      - not reported
    * - Die area
-     - 2,231,635 um2
+     - 2,231,639 um2
      - 2,133,081 um2
      - 10,931,637 um2
      - 10,467,970 um2
@@ -244,8 +244,8 @@ its final database. ``make unit-sizes`` was not run on release 1.2.
 Outline
 -------
 
-The partition's die is 1,862.4 x 1,145.34 um (2,133,092 um2, 4.4% under
-revision 3's 2,231,635 um2) and its core 1,852.8 x 1,137.78 um, derived in
+The partition's die is 1,862.4 x 1,145.34 um (2,133,081 um2, 4.4% under
+revision 3's 2,231,639 um2) and its core 1,852.8 x 1,137.78 um, derived in
 ``runs/outline_1.2.rst``. The top's die is 2,192.64 x 4,774.14 um
 (10.468 mm2, against 10.932 mm2).
 

@@ -30,7 +30,7 @@ partition outline derived again at 52% (`runs/outline_1.2.rst`), the flow's
 RC values taken from the sign-off's extraction (`runs/flow_rc.rst`) and one
 fill method for both levels (`runs/fill.rst`). Revision 3's RTL freeze is
 declared on the RTL of commit 39c11a9 with the partition at 1,862.4 x
-1,145.34 um (2,133,092 um2) and the top at 2,192.64 x 4,774.14 um
+1,145.34 um (2,133,081 um2) and the top at 2,192.64 x 4,774.14 um
 (`doc/plan.rst`, RTL freeze). The bench is that of revision 3, unchanged.
 
 The partition is signed off on main and the top is not yet. In a clean
