@@ -38,10 +38,11 @@ Power
    * - Chip, sign-off's power figure
      - 161.5 mW
      - at most 113 mW
-     - not reported
-     - not reported
+     - 85.95 mW
+     - -46.8%
 
-Every aim that has been measured is met; the chip's sign-off figure was not reported when this was committed (``runs/release_1.2.rst``). The top's own cells take 2.35 mW by ``make baseline``
+Every aim is met. The sign-off's figures are those of the whole runs with
+``--record`` (``runs/release_1.2.rst``). The top's own cells take 2.35 mW by ``make baseline``
 (3.77 mW in revision 3). The sign-off's figure stays higher than the
 baseline's because its timer also counts the scan flops' unconditioned
 clock-pin power (``runs/power_baseline.rst``).
@@ -221,12 +222,12 @@ level's own, the partitions aside at the top:
      - 31,333
      - 24,758
      - 2,651
-     - 2,234 (synthesis count)
+     - 2,229
    * - Cell area, routed
      - 714,317 um2
      - 659,137 um2
      - 81,458 um2
-     - not reported
+     - 80,187 um2
    * - Die area
      - 2,231,639 um2
      - 2,133,081 um2
@@ -236,7 +237,7 @@ level's own, the partitions aside at the top:
      - 2,133 mm
      - 1,991 mm
      - 1,379 mm
-     - not reported
+     - 1,324 mm
 
 The routed partition holds 31,035 cells, decap and fill aside, counted on
 its final database. ``make unit-sizes`` was not run on release 1.2.

@@ -44,20 +44,21 @@ flow's netlists, as in a fresh run), the scan, four-state, BIST and TAP
 runs on the routed netlists, the top's whole run with ``--record``, the
 layout reports and the hand-off set.
 
-The partition's whole run ended::
+The last lines of the two whole runs::
 
     SIGNOFF PASS sdt_head: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS shimla_sdt: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The top's whole run with ``--record`` was still running when this record was
-committed. These checks had reported, each passing: lock, size, design,
-structure, equiv, crossings, antenna, placement, parasitics, electrical,
-slack, corners, rtl, clocks, constrained, exceptions, grid, sdc, bench,
-coverage, macros, gatesim, power, ir (0.17% on VDD and 0.09% on VSS from
-the six taps a rail), mutants (27 of 30 and 15 of 20 in control), lvs and routing. drc and
-the record had not, so
-the top is not signed off here, and ``runs/signoff.csv`` holds the
-partition's new rows beside the top's rows of revision 3.
-
+The top's first whole run with ``--record`` on the rebuilt top was cut off
+by the end of a working session while its drc ran: every check that had
+reported by then passed, and drc and the record had not. The clone was then
+fast-forwarded to main at b44b8f2, whose commits after daf172f change
+documents, pictures and records alone, and the top's whole run with
+``--record`` was run again on the same layouts (``signoff run
+signoff/shimla_sdt.toml --out build/signoff/shimla_sdt --record``). Every
+check passed, drc after 59 minutes (3,560 s), and the record wrote the top's
+14 figures to ``runs/signoff.csv``, which now holds both levels' rows of
+release 1.2.
 
 Figures
 -------
@@ -85,7 +86,7 @@ Figures
      - 2.090 ns, not given, 0.033 ns, 54.5 ps
    * - Power at the workload, typical
      - 20.76 mW
-     - not reported when this was committed
+     - 85.95 mW
    * - Static IR drop
      - 0.022%
      - 0.17% (VDD), 0.09% (VSS)
@@ -105,17 +106,20 @@ Figures
      -
      - BIST PASS, IDCODE 0x305D_7001
 
-The top's timing figures come from signoff run --only parasitics,clocks,slack,electrical,sdc,constrained,exceptions on a layout built from the same commit in the working tree, whose DEF is byte for byte the clone's. The top's clock
-skew figure is left out here, since the timer's figure counts the partitions'
-pins.
+Every figure comes from the whole runs above, except flat timing (``make
+flat-timing-top``), scan (``make check-dft``), BIST and TAP (``make
+check-bist-netlist``, ``make check-bist-sdf``) and utilization (``make
+check-layout-head``, which agrees with the whole run). The top's clock skew
+figure (0.085 ns) is left out of the table, since the timer's figure counts
+the partitions' pins.
 
 
 What was not run
 ----------------
 
-- The end of the top's whole run (drc and the record). ``make reports``,
-  ``make check-reports-bad``, ``make handoff`` and ``make handoff-bad`` ran
-  on these layouts in the clone while it went on, and passed.
+- ``make reports``, ``make check-reports-bad``, ``make handoff`` and
+  ``make handoff-bad`` ran on these layouts in the clone while the top's
+  first whole run went on, and passed; they were not run again after it.
 - ``make release`` (``signoff run --release`` on both levels).
 - ``make unit-sizes`` on release 1.2.
 - The hand-off views were not read in a chip-level tool, and the hand-off

@@ -14,16 +14,16 @@ sdt_head,synth_cells,24758
 sdt_head,timed_endpoints,58464
 sdt_head,wire_length_um,1.99064e+06
 shimla_sdt,bench_line_cycles,1088
-shimla_sdt,cell_area_um2,81457.5
-shimla_sdt,core_area_um2,1.0536e+07
-shimla_sdt,die_area_um2,1.09321e+07
-shimla_sdt,excepted_endpoints,3172
+shimla_sdt,cell_area_um2,80187.4
+shimla_sdt,core_area_um2,1.00761e+07
+shimla_sdt,die_area_um2,1.0468e+07
+shimla_sdt,excepted_endpoints,3178
 shimla_sdt,exceptions,25
-shimla_sdt,hold_slack_ns,0.09158
+shimla_sdt,hold_slack_ns,0.065956
 shimla_sdt,max_delays_ns,83.045
 shimla_sdt,period_ns,8.695
-shimla_sdt,power_mw,161.512
-shimla_sdt,setup_slack_ns,0.979358
-shimla_sdt,synth_cells,2651
-shimla_sdt,timed_endpoints,8484
-shimla_sdt,wire_length_um,1.3788e+06
+shimla_sdt,power_mw,85.9473
+shimla_sdt,setup_slack_ns,0.964149
+shimla_sdt,synth_cells,2229
+shimla_sdt,timed_endpoints,8719
+shimla_sdt,wire_length_um,1.32403e+06

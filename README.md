@@ -33,28 +33,23 @@ declared on the RTL of commit 39c11a9 with the partition at 1,862.4 x
 1,145.34 um (2,133,081 um2) and the top at 2,192.64 x 4,774.14 um
 (`doc/plan.rst`, RTL freeze). The bench is that of revision 3, unchanged.
 
-The partition is signed off on main and the top is not yet. In a clean
-clone with the locked limits beside it and an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--record` at commit cda4aaa ended SIGNOFF PASS
-for `sdt_head` (29 passed). Two later commits changed the top's flow
-constraints alone (hold on the event outputs and the scan inputs, 9d4e045
-and daf172f), so the same clone rebuilt the top at daf172f and ran again
-every step of `make signoff` that reads it. The layout checks, flat timing
-and the scan, four-state, BIST and TAP runs on the routed netlists passed,
-and the top's whole run with `--record` was still running when this was
-committed: every check that had reported by then passed (lock, size,
-design, structure, equiv, crossings, antenna, placement, parasitics,
-electrical, slack, corners, rtl, clocks, constrained, exceptions, grid,
-sdc, bench, coverage, macros, gatesim, power, ir, mutants, lvs, routing),
-while drc and the record had not reported, so `shimla_sdt` is not
-signed off at this commit and its rows of `runs/signoff.csv` are still
-revision 3's (`runs/release_1.2.rst`). The top's timing figures below come
-from `signoff run --only parasitics,clocks,slack,electrical,sdc,constrained,exceptions`
-on a layout of the same commit whose DEF is byte for byte the clone's.
-`signoff/pending` is empty. The layout reports and the hand-off set of both
-levels (`make reports`, `make check-reports-bad`, `make handoff`, `make
-handoff-bad`) ran on these layouts in that clone while the top's whole run
-went on, and passed.
+Both levels are signed off. In a clean clone with the locked limits beside
+it and an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` at commit
+cda4aaa ended SIGNOFF PASS for `sdt_head` (29 passed). Two later commits
+changed the top's flow constraints alone (hold on the event outputs and the
+scan inputs, 9d4e045 and daf172f), so the same clone rebuilt the top at
+daf172f and ran again every step of `make signoff` that reads it: the
+layout checks, flat timing, and the scan, four-state, BIST and TAP runs on
+the routed netlists passed, and the top's whole run with `--record`, on
+main at b44b8f2 (whose later commits change documents, pictures and records
+alone), ended SIGNOFF PASS for `shimla_sdt` (30 passed)
+(`runs/release_1.2.rst`). Every figure below comes from those runs, or
+from the own check named beside it. `signoff/pending` is empty. The layout
+reports and the hand-off set of both levels (`make reports`, `make
+check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these
+layouts in that clone and passed. `signoff run --release` on the same
+layouts ended SIGNOFF PASS for `sdt_head` (30 passed); the top's release
+run had not ended when this was committed.
 
 `runs/power_recovery.rst` sets the new layouts against revision 3's
 baseline group by group, with the trees, the register bits behind gates and
@@ -63,10 +58,9 @@ comparison against release 1.1.
 
 Open on main:
 
-- The top's whole run with `--record` had not finished on this commit, so
-  the top is not signed off.
-- `make release` (`signoff run --release` on both levels) was not run on
-  release 1.2, so the release bars are not yet judged.
+- The top's `signoff run --release` had not ended on this commit, so the
+  release bars are judged for the partition alone, and release 1.2 is not
+  tagged.
 - The mutant counts have little margin above the release bars, and two
   outcomes that revision 3's top mutants 2 and 109 changed are not given by
   the interface specification (Known weaknesses).
@@ -86,7 +80,7 @@ README and `runs/`:
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.033 ns | +0.964 ns | `signoff run --only` on the same layout, slack |
+| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.033 ns | +0.964 ns | whole runs, slack |
 | Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met, shift +1.743 ns | met, shift +3.676 ns | whole runs, slack |
 | Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.032 ns | hold +0.066 ns | whole runs, sdc and slack |
 | Flat timing, both levels, every mode, slow and fast | at least 0 | | +0.906 / +0.066 ns | `make flat-timing-top` |
@@ -101,15 +95,15 @@ README and `runs/`:
 | Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.022% | 0.17% (VDD), 0.09% (VSS) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
-| Metal and active fill | within the deck's density windows | clean | drc not reported when this was committed | whole runs, drc |
+| Metal and active fill | within the deck's density windows | clean | clean | whole runs, drc |
 | Decap in every row gap | every gap | 0 of 11,405 gaps without | 0 of 3,821 gaps without | `make check-layout-head`, `make check-layout-top` |
 | Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.16%, farthest flop 131.5 um | 9 groups, 0.98%, farthest flop 135.3 um of 629 | same |
-| DRC and LVS | clean | clean | LVS clean; DRC not reported when this was committed | whole runs, drc and lvs |
+| DRC and LVS | clean | clean | clean | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
 | Bench runs, coverage | all pass; 90% lines and branches | pass; 99.6% and 99.5% | 17 of 17 pass; coverage pass | whole runs |
 | Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | 27 of 30 (90%), 15 of 20 | whole runs, mutants |
-| Cells, synthesized | estimate 16,000 and 13,000 | 24,758 | 2,234 (synthesis count) (own) | whole runs, size |
-| Power, workload, typical corner (aim of release 1.2) | | 20.76 mW (at most 27.4) | not reported when this was committed (at most 113) | whole runs, power and goals |
+| Cells, synthesized | estimate 16,000 and 13,000 | 24,758 | 2,229 (own) | whole runs, size |
+| Power, workload, typical corner (aim of release 1.2) | | 20.76 mW (at most 27.4) | 85.95 mW (at most 113) | whole runs, power and goals |
 | Power by `make baseline`, typical (aim) | | 16.53 mW (at most 19.7) | 68.47 mW (at most 81.5) | `make baseline` |
 | Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast; IDCODE 0x305D_7001 | `make check-bist-netlist`, `make check-bist-sdf` |
 
