@@ -60,6 +60,20 @@ check passed, drc after 59 minutes (3,560 s), and the record wrote the top's
 14 figures to ``runs/signoff.csv``, which now holds both levels' rows of
 release 1.2.
 
+The release bars (``signoff run --release``, as ``make release`` runs it)
+were then run on the same layouts in the same clone, the partition's beside
+the top's whole run and the top's after its record, and both passed; their
+figures equal the whole runs'::
+
+    SIGNOFF PASS sdt_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimla_sdt: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared each level's main figures with ``runs/signoff.csv``
+(16 of 16 items at each level). The top's release drc took 54 minutes
+(3,232 s), with the extra rules, since the top's own cells are under the
+10,000 above which a release leaves them out.
+
+
 Figures
 -------
 
@@ -120,7 +134,6 @@ What was not run
 - ``make reports``, ``make check-reports-bad``, ``make handoff`` and
   ``make handoff-bad`` ran on these layouts in the clone while the top's
   first whole run went on, and passed; they were not run again after it.
-- ``make release`` (``signoff run --release`` on both levels).
 - ``make unit-sizes`` on release 1.2.
 - The hand-off views were not read in a chip-level tool, and the hand-off
   LVS netlist was not compared with the GDS outside the sign-off's lvs.

@@ -44,12 +44,12 @@ the routed netlists passed, and the top's whole run with `--record`, on
 main at b44b8f2 (whose later commits change documents, pictures and records
 alone), ended SIGNOFF PASS for `shimla_sdt` (30 passed)
 (`runs/release_1.2.rst`). Every figure below comes from those runs, or
-from the own check named beside it. `signoff/pending` is empty. The layout
+from the own check named beside it. `signoff/pending` holds no sign-off check; its two rows, under the project's own name `plan`, are the two items of the power plan that miss (Open on main). The layout
 reports and the hand-off set of both levels (`make reports`, `make
 check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these
 layouts in that clone and passed. `signoff run --release` on the same
-layouts ended SIGNOFF PASS for `sdt_head` (30 passed); the top's release
-run had not ended when this was committed.
+layouts, as `make release` runs it, ended SIGNOFF PASS for `sdt_head` (30
+passed) and for `shimla_sdt` (31 passed).
 
 `runs/power_recovery.rst` sets the new layouts against revision 3's
 baseline group by group, with the trees, the register bits behind gates and
@@ -58,9 +58,6 @@ comparison against release 1.1.
 
 Open on main:
 
-- The top's `signoff run --release` had not ended on this commit, so the
-  release bars are judged for the partition alone, and release 1.2 is not
-  tagged.
 - The mutant counts have little margin above the release bars, and two
   outcomes that revision 3's top mutants 2 and 109 changed are not given by
   the interface specification (Known weaknesses).
@@ -76,7 +73,7 @@ README and `runs/`:
 | --- | --- | --- |
 | 1.0, revision 1 | `v1.0` (e32a4e7) | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--record && make release` |
 | 1.1, revision 2 (metal-only ECO of the 1.0 top) | `v1.1` (6125640) | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--record && make release`; `make gds-eco` alone builds the ECO's GDS |
-| 1.2, revision 3 | not tagged until the top is signed off; main at this commit | `make signoff SIGNOFF_FLAGS=--record && make release` |
+| 1.2, revision 3 (all layers, power and area recovered) | `v1.2`, on the commit that records its release runs | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--record && make release` |
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
