@@ -68,9 +68,17 @@ figures equal the whole runs'::
     SIGNOFF PASS sdt_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS shimla_sdt: 31 passed; not applicable: frozen, rebuilt, faults
 
+Both release runs were repeated at commit a38cf69, which adds to
+``signoff/pending`` two rows of the project's own (under the name ``plan``)
+for the two items of the power plan that miss, and no sign-off check; they
+ended as before, with the same figures::
+
+    SIGNOFF PASS sdt_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimla_sdt: 31 passed; not applicable: frozen, rebuilt, faults
+
 The record check compared each level's main figures with ``runs/signoff.csv``
-(16 of 16 items at each level). The top's release drc took 54 minutes
-(3,232 s), with the extra rules, since the top's own cells are under the
+(16 of 16 items at each level). The top's release drc took 54 and 67 minutes
+(3,232 and 3,993 s, the second beside the partition's run), with the extra rules, since the top's own cells are under the
 10,000 above which a release leaves them out.
 
 

@@ -49,7 +49,8 @@ reports and the hand-off set of both levels (`make reports`, `make
 check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these
 layouts in that clone and passed. `signoff run --release` on the same
 layouts, as `make release` runs it, ended SIGNOFF PASS for `sdt_head` (30
-passed) and for `shimla_sdt` (31 passed).
+passed) and for `shimla_sdt` (31 passed), both before and after the two
+`plan` rows went into `signoff/pending` (commit a38cf69).
 
 `runs/power_recovery.rst` sets the new layouts against revision 3's
 baseline group by group, with the trees, the register bits behind gates and
