@@ -67,14 +67,14 @@ Open on main:
   0.6 mW budget; every power aim and every other aim of the tree is met
   (`runs/power_recovery.rst`).
 
-The earlier releases stand at their tags, with their figures in that tag's
+Each release stands at its tag, with its figures in that tag's
 README and `runs/`:
 
 | Release | Tag (commit) | Rebuild and sign off, in a clean clone with the locked limits beside it |
 | --- | --- | --- |
 | 1.0, revision 1 | `v1.0` (e32a4e7) | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--record && make release` |
 | 1.1, revision 2 (metal-only ECO of the 1.0 top) | `v1.1` (6125640) | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--record && make release`; `make gds-eco` alone builds the ECO's GDS |
-| 1.2, revision 3 (all layers, power and area recovered) | `v1.2`, on the commit that records its release runs | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--record && make release` |
+| 1.2, revision 3 (all layers, power and area recovered) | `v1.2` (d1e7493) | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--record && make release` |
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
