@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.695 [get_ports clk]
+source flow/constraints/common/core_period.sdc
+create_clock -name clk -period $core_period_ns [get_ports clk]
 
 # The test controls stay free here, so that repair sees the shift paths and
 # the scan enable tree as well as the functional ones.
@@ -19,6 +20,6 @@ set_false_path -hold -from [get_ports test_mode]
 # synthesis and repair it is a port with the same half period against the
 # clock, so that the clears count as timed. Its assertion has no hold check.
 set reset_clock [at_mean_arrival clk]
-set_input_delay {*}$reset_clock -max 4.35 [get_ports rst_n]
+set_input_delay {*}$reset_clock -max [expr {$core_period_ns / 2.0}] [get_ports rst_n]
 set_input_delay {*}$reset_clock -min 0.0 [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.695 [get_ports clk]
+source flow/constraints/common/core_period.sdc
+create_clock -name clk -period $core_period_ns [get_ports clk]
 
 # MODE
 # Memory BIST runs with the test controls low, started from the TAP.

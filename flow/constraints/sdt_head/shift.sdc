@@ -1,4 +1,7 @@
 # CLOCKS
+# The reset bounds below take half of the core period, so this mode reads
+# the period too, though its clocks run at the tester's rate.
+source flow/constraints/common/core_period.sdc
 # The tester shifts at 25 MHz.
 create_clock -name clk -period 40.0 [get_ports clk]
 

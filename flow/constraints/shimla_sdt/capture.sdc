@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.695 [get_ports clk]
+source flow/constraints/common/core_period.sdc
+create_clock -name clk -period $core_period_ns [get_ports clk]
 create_clock -name hclk -period 10.0 [get_ports hclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 8.695 [get_ports clk]
+source flow/constraints/common/core_period.sdc
+create_clock -name clk -period $core_period_ns [get_ports clk]
 create_clock -name hclk -period 10.0 [get_ports hclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 
@@ -24,7 +25,7 @@ set_false_path -hold -from [get_ports test_mode]
 set reset_core [at_mean_arrival clk]
 set reset_fabric [at_mean_arrival hclk]
 set reset_jtag [at_mean_arrival tck]
-set_input_delay {*}$reset_core -max 4.35 [get_ports rst_n]
+set_input_delay {*}$reset_core -max [expr {$core_period_ns / 2.0}] [get_ports rst_n]
 set_input_delay {*}$reset_core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$reset_fabric -max 5.0 [get_ports hresetn]
 set_input_delay {*}$reset_fabric -min 0.0 [get_ports hresetn]

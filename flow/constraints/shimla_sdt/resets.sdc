@@ -6,7 +6,7 @@
 # the other half to the partitions' own distribution.
 set rst_n_synchronizers [get_pins {u_clk_reset.stage*/RESET_B u_head*/rst_n}]
 set hresetn_synchronizers [get_pins {u_hclk_reset.stage*/RESET_B}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_synchronizers 4.35
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_synchronizers [expr {$core_period_ns / 2.0}]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_synchronizers 5.0
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 25.0
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
