@@ -1,106 +1,36 @@
-include = "signoff/sdt_head.limits.toml"
-design = "designs/sdt_head.json"
+include = ["signoff/sdt_head.limits.toml", "signoff/sdt_head.common.toml"]
 
-[files]
-synth = "build/sdt_head/synth/sdt_head.v"
-def = "build/sdt_head/final/sdt_head.def"
-gds = "build/sdt_head/final/sdt_head.gds"
-
+# The main sign-off, at the specification's 115 MHz.
 # MODES
+# Every mode reads the core period from CORE_PERIOD_NS; shift mode keeps the
+# tester's 40 ns clock and takes the period only for its reset bound.
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/sdt_head/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/sdt_head/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "capture"
 sdc = ["flow/constraints/sdt_head/capture.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "mbist"
 sdc = ["flow/constraints/sdt_head/mbist.sdc"]
-
-# PORTS
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 15
-
-[[timing.port]]
-name = "pix_*"
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = "evt_*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "host_*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "mbist_*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# The partition is tested where it stands, and the top around it holds the event queue.
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizer passes rst_n straight to the registers, and the tester changes it only between clock edges"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after the floorplan, so the RTL ties scan_out low and reads no scan_in"
-
-# BENCHES
-# The top's bench cannot see mbist_drained, which must stay low for the whole of a processed line.
-[[extra_bench]]
-top = "sdt_head_tb"
-files = ["tb/sdt_head_tb.sv"]
-plusargs = ["+test=drain"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 # GOALS
 # Release 1.2's power aim at the workload, 30% under revision 3's 39.15 mW.
 [[goal]]
 figure = "power_mw"
 max = 27.4
+
+# The figure stays within 5% of release 1.2's 20.76 mW.
+[[goal]]
+figure = "power_mw"
+max = 21.8

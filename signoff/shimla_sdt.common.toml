@@ -1,24 +1,20 @@
+# What both grades of the top share: one layout, ports, macros, structure,
+# crossings and scan. Each grade's configuration includes this file and sets
+# its own modes, with the core period as a variable of every mode, its
+# partition entry, which names the partition's run of the same grade, and
+# its goals.
+design = "designs/shimla_sdt.json"
+
+# One layout for both grades: the routed layout and its filled GDS, with the four partitions merged.
+[files]
+synth = "build/shimla_sdt/synth/shimla_sdt.v"
+def = "build/shimla_sdt/routed/shimla_sdt.def"
+gds = "build/shimla_sdt/routed/shimla_sdt.gds"
+
 # The whole die holds about 160,000 cells as placed, partitions included
 # (make unit-sizes), so the decks run without the extra rules, as at a release.
 [decks]
 extra_rules = false
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/shimla_sdt/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shimla_sdt/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["flow/constraints/shimla_sdt/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/constraints/shimla_sdt/mbist.sdc"]
 
 # PORTS
 [[timing.port]]
@@ -87,14 +83,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# The partition's timing views are the top's own, written from its database
-# with test_mode held at 0.
-[[macro]]
-name = "sdt_head"
-lef = "build/sdt_head/views/sdt_head.lef"
-gds = "build/sdt_head/final/sdt_head.gds"
-lib = { slow = "build/shimla_sdt/views/sdt_head_slow.lib", typical = "build/shimla_sdt/views/sdt_head_typ.lib", fast = "build/shimla_sdt/views/sdt_head_fast.lib" }
 
 # STRUCTURE
 [[allow]]

@@ -1,11 +1,38 @@
 include = ["signoff/shimla_sdt.limits.toml", "flow/shimla_sdt/taps.toml", "signoff/shimla_sdt.common.toml"]
-design = "designs/shimla_sdt.json"
 
-# The routed layout and its filled GDS, with the four partitions merged.
-[files]
-synth = "build/shimla_sdt/synth/shimla_sdt.v"
-def = "build/shimla_sdt/routed/shimla_sdt.def"
-gds = "build/shimla_sdt/routed/shimla_sdt.gds"
+# The main sign-off, at the specification's 115 MHz.
+# MODES
+# Every mode reads the core period from CORE_PERIOD_NS; shift mode keeps the
+# tester's 40 ns clocks and takes the period only for its reset bound.
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/shimla_sdt/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shimla_sdt/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/shimla_sdt/capture.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/shimla_sdt/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+# The partition's timing views are the top's own, written from its database
+# with test_mode held at 0. Its power, IR currents and levels verdict come
+# from the partition's whole run of the same grade.
+[[macro]]
+name = "sdt_head"
+lef = "build/sdt_head/views/sdt_head.lef"
+gds = "build/sdt_head/final/sdt_head.gds"
+lib = { slow = "build/shimla_sdt/views/sdt_head_slow.lib", typical = "build/shimla_sdt/views/sdt_head_typ.lib", fast = "build/shimla_sdt/views/sdt_head_fast.lib" }
+report = "build/signoff/sdt_head/report.json"
 
 # GOALS
 # Release 1.2's power aim for the chip at the workload, 30% under revision
@@ -13,3 +40,8 @@ gds = "build/shimla_sdt/routed/shimla_sdt.gds"
 [[goal]]
 figure = "power_mw"
 max = 113.0
+
+# The figure stays within 5% of release 1.2's 85.95 mW.
+[[goal]]
+figure = "power_mw"
+max = 90.2
