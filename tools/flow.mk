@@ -1,3 +1,11 @@
+# CORE PERIOD
+# The constraints take the core clock's period from CORE_PERIOD_NS alone.
+# One layout serves both grades: it is built at the 135 MHz grade's period,
+# and the main sign-off times it at the specification's 115 MHz.
+MAIN_PERIOD_NS := 8.695
+GRADE_PERIOD_NS := 7.407
+LAYOUT_PERIOD_NS := $(GRADE_PERIOD_NS)
+
 # LAYOUT
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_TOOL := /usr/local/bin/laypnr
@@ -65,6 +73,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
   NUM_CORES=$(LAYOUT_CORES) \
   FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
   $(LAYOUT_FLOW_VARIABLES_$(1))
 
 layout_run = $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)

@@ -204,26 +204,31 @@ flat_top_spef_signoff = $(CURDIR)/build/signoff/$(TOP)/parasitics/$(view_cells_$
 flat_head_netlist_signoff = $(CURDIR)/build/signoff/sdt_head/layout/final.v
 flat_head_spef_signoff = $(CURDIR)/build/signoff/sdt_head/parasitics/$(view_cells_$(1)).spef
 FLAT_DIR ?= build/$(TOP)/flat
+FLAT_GRADES := main g135
+flat_period_main = $(MAIN_PERIOD_NS)
+flat_period_g135 = $(GRADE_PERIOD_NS)
+flat_dir_main = $(FLAT_DIR)
+flat_dir_g135 = $(FLAT_DIR)_g135
 
-define flat_corner
-flat_$(1) = for mode in $$(FLAT_MODES); do \
-	  $$(call top_run,flow/$$(TOP)/flat_timing.tcl,flat_$$$${mode}_$(1)) FLAT_MODE=$$$$mode FLAT_CORNER=$(1) \
-	    FLAT_LIBS="$$(call view_libs,$(1)) $$(call flat_queue,$(1))" \
-	    FLAT_TOP_NETLIST=$$(flat_top_netlist_$$(FLAT_SOURCE)) FLAT_HEAD_NETLIST=$$(flat_head_netlist_$$(FLAT_SOURCE)) \
-	    FLAT_TOP_SPEF=$$(call flat_top_spef_$$(FLAT_SOURCE),$(1)) FLAT_HEAD_SPEF=$$(call flat_head_spef_$$(FLAT_SOURCE),$(1)) \
-	    FLAT_REPORT=$$(CURDIR)/$$(FLAT_DIR)/$$$${mode}_$(1).rpt > /dev/null || exit 1; \
+# $(1) corner, $(2) grade: every mode at the grade's core period.
+flat_run = mkdir -p $(flat_dir_$(2)); for mode in $(FLAT_MODES); do \
+	  $(call top_run,flow/$(TOP)/flat_timing.tcl,flat_$(2)_$${mode}_$(1)) CORE_PERIOD_NS=$(flat_period_$(2)) \
+	    FLAT_MODE=$$mode FLAT_CORNER=$(1) \
+	    FLAT_LIBS="$(call view_libs,$(1)) $(call flat_queue,$(1))" \
+	    FLAT_TOP_NETLIST=$(flat_top_netlist_$(FLAT_SOURCE)) FLAT_HEAD_NETLIST=$(flat_head_netlist_$(FLAT_SOURCE)) \
+	    FLAT_TOP_SPEF=$(call flat_top_spef_$(FLAT_SOURCE),$(1)) FLAT_HEAD_SPEF=$(call flat_head_spef_$(FLAT_SOURCE),$(1)) \
+	    FLAT_REPORT=$(CURDIR)/$(flat_dir_$(2))/$${mode}_$(1).rpt > /dev/null || exit 1; \
 	done
-endef
-$(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
 
+# Both grades, each at the slow and the fast corner.
 .PHONY: flat-timing-top
 flat-timing-top: $(top_stages)/6_final $(TOP_VIEWS)/sdt_head_slow.lib $(TOP_VIEWS)/sdt_head_fast.lib
-	mkdir -p $(FLAT_DIR)
-	$(flat_slow)
-	$(flat_fast)
-	@for report in $(FLAT_DIR)/*.rpt; do \
-	  printf '%-28s %s\n' $$(basename $$report .rpt) "$$(grep -m4 -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; done
-	@$(call flat_verdict,$(FLAT_DIR)/*.rpt)
+	$(foreach grade,$(FLAT_GRADES),$(foreach corner,slow fast,$(call flat_run,$(corner),$(grade)) && )) true
+	@for grade in $(FLAT_GRADES); do dir=$(FLAT_DIR)$$(test $$grade = main || echo _$$grade); \
+	  for report in $$dir/*.rpt; do \
+	  printf '%-6s %-28s %s\n' $$grade $$(basename $$report .rpt) "$$(grep -m4 -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; done; done
+	@$(call flat_verdict,$(flat_dir_main)/*.rpt)
+	@$(call flat_verdict,$(flat_dir_g135)/*.rpt)
 
 # Every mode and corner has its report, and no worst slack is negative. The
 # verdict must fail on the fast report of a top whose event outputs missed

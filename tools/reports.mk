@@ -137,3 +137,40 @@ check-baseline-bad:
 	  echo "the baseline check passed a report whose group count is wrong"; false; fi
 	grep -F "REPORT FAIL tests/cases/reports_baseline_groups_miscount.rpt:55: 0 groups listed, the count says 1" \
 	  $(REPORT_DIR)/check_bad/groups.log
+
+# TIMING BY ENDPOINT CLASS
+# The failing endpoints of every mode that times clk, at the slow and the
+# fast corner, in classes (flow/reports/endpoint_classes.tcl), on the
+# database and parasitics of a sign-off run: CLASS_RUN names the run under
+# build/signoff, and CLASS_PERIOD_NS the core period to time it at. The top
+# is timed through its partition views, as its sign-off times it; flat
+# timing gives the same classes across the hierarchy.
+CLASS_RUN ?= sdt_head-g135
+CLASS_PERIOD_NS ?= $(GRADE_PERIOD_NS)
+CLASS_DIR ?= build/reports/classes/$(CLASS_RUN)
+CLASS_MODES := func capture mbist
+class_level = $(if $(findstring shimla_sdt,$(CLASS_RUN)),shimla_sdt,sdt_head)
+class_prefix = $(if $(findstring shimla_sdt,$(CLASS_RUN)),u_head,)
+class_corner_slow = slow_1p08V_125C
+class_corner_fast = fast_1p32V_m40C
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASS_DIR)
+	@for mode in $(CLASS_MODES); do for corner in slow fast; do \
+	  case $$corner in slow) full=$(class_corner_slow);; fast) full=$(class_corner_fast);; esac; \
+	  run=build/signoff/$(CLASS_RUN); \
+	  test -s $$run/layout/final.odb -a -s $$run/parasitics/$$full.spef -a -s $$run/timing/$$mode/$$full/sta.tcl \
+	    || { echo "CLASSES FAIL $$run has no layout, parasitics or $$mode timing at $$full"; exit 1; }; \
+	  libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$run/timing/$$mode/$$full/sta.tcl | tr -d '"'); \
+	  test -n "$$libs" || { echo "CLASSES FAIL no libraries in $$run/timing/$$mode/$$full/sta.tcl"; exit 1; }; \
+	  CORE_PERIOD_NS=$(CLASS_PERIOD_NS) GRADE_LIBS="$$libs" GRADE_ODB=$$run/layout/final.odb \
+	    GRADE_SPEF=$$run/parasitics/$$full.spef GRADE_SDC=flow/constraints/$(class_level)/$$mode.sdc \
+	    GRADE_PREFIX=$(class_prefix) GRADE_REPORT=$(CLASS_DIR)/$${mode}_$$corner.rpt \
+	    timeout 1800 $(LAYOUT_VIEWER) -no_splash -no_init -threads $(REPORT_THREADS) -exit flow/reports/grade_timing.tcl \
+	    > $(CLASS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CLASS_DIR)/$${mode}_$$corner.log; echo "CLASSES FAIL $$mode $$corner"; exit 1; }; \
+	  grep -q "^failing hold endpoints by class" $(CLASS_DIR)/$${mode}_$$corner.rpt \
+	    || { echo "CLASSES FAIL $(CLASS_DIR)/$${mode}_$$corner.rpt is cut off"; exit 1; }; \
+	  echo "$(CLASS_RUN) $$mode $$corner: $$(grep -E '^worst slack|in all' $(CLASS_DIR)/$${mode}_$$corner.rpt | tr '\n' ' ')"; \
+	done; done

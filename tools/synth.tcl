@@ -1,4 +1,9 @@
 set level [lindex $argv 0]
+# A constraint that fails is only a warning here, so the core period's
+# variable is checked before the constraints are read.
+if {![info exists env(CORE_PERIOD_NS)] || ![string is double -strict $env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS is unset or not a number: the core clock's period has no default"
+}
 set out [lindex $argv 1]
 set constraints [lindex $argv 2]
 set sources [lrange $argv 3 end]

@@ -2,7 +2,10 @@
 SYNTH_THREADS ?= 4
 SYNTH_INPUTS = tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version)
-synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+# The constraints read the core period from CORE_PERIOD_NS: synthesis takes
+# the layout's period, and the first synthesis its own.
+SYNTH_PERIOD_NS ?= $(LAYOUT_PERIOD_NS)
+synthesize = CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
 	|| { grep -E "ERROR|Error" $(2)/synth.log | head -20; false; }
 
 # EQUIVALENCE
