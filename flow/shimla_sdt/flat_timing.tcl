@@ -35,7 +35,7 @@ proc capture {command} {
   put [string trimright $::captured]
 }
 
-put "flat timing, mode $mode, corner $corner"
+put "flat timing, mode $mode, corner $corner, clk period [get_property [get_clocks clk] period] ns"
 capture {report_worst_slack -max -digits 3}
 capture {report_tns -max -digits 3}
 capture {report_worst_slack -min -digits 3}
@@ -60,4 +60,12 @@ foreach head $heads {
 capture {report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3}
 capture {report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3}
 capture {report_clock_skew -digits 3}
+
+# FAILING ENDPOINTS BY CLASS AND SRAM PATHS
+# Across the hierarchy, with the partitions' instances as u_head*.
+source flow/reports/endpoint_classes.tcl
+::endpoint_classes max put u_head
+::endpoint_classes min put u_head
+::sram_paths max put
+::sram_paths min put
 close $report
