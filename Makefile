@@ -8,7 +8,7 @@ LEVELS := sdt_head shimla_sdt
 include $(wildcard tools/*.mk)
 
 design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
-constraint_files = flow/constraints/common/margins.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
+constraint_files = flow/constraints/common/margins.sdc flow/constraints/common/core_period.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
 
 .PHONY: all ci signoff sim sim-sdt_head first-synthesis FORCE
 all: $(foreach level,$(LEVELS),synth-$(level))
@@ -22,7 +22,8 @@ synth-$(1): build/$(1)/synth/$(1).v
 
 build/$(1)/synth/inputs.sha256: FORCE
 	@scripts/stamp $$@ $(call design_files,$(1)) $(call constraint_files,$(1)) $(SYNTH_INPUTS) \
-		$(if $(filter shimla_sdt,$(1)),$(wildcard build/sdt_head/views/sdt_head_slow.lib)) -- $(SYNTH_VERSION)
+		$(if $(filter shimla_sdt,$(1)),$(wildcard build/sdt_head/views/sdt_head_slow.lib)) -- $(SYNTH_VERSION) \
+		period $(SYNTH_PERIOD_NS)
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	@echo "synthesis of $(1)"
@@ -37,9 +38,12 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 FIRST_TAPS := 2 3 4 5 6
 first_files = $(patsubst rtl/sdt_pkg.sv,build/first_synthesis/taps$(1)/sdt_pkg.sv,$(call design_files,sdt_head))
 
+# They were made at the specification's 115 MHz.
 define first_synthesis
 build/first_synthesis/taps$(1)/inputs.sha256: FORCE
-	@scripts/stamp $$@ $(call design_files,sdt_head) $(call constraint_files,sdt_head) $(SYNTH_INPUTS) -- $(SYNTH_VERSION)
+	@scripts/stamp $$@ $(call design_files,sdt_head) $(call constraint_files,sdt_head) $(SYNTH_INPUTS) -- $(SYNTH_VERSION) \
+		period $(MAIN_PERIOD_NS)
+build/first_synthesis/taps$(1)/sdt_head.v: SYNTH_PERIOD_NS = $(MAIN_PERIOD_NS)
 
 build/first_synthesis/taps$(1)/sdt_head.v: build/first_synthesis/taps$(1)/inputs.sha256
 	@echo "synthesis of sdt_head with TAPS = $(1)"
@@ -200,8 +204,9 @@ ci:
 # FULL SIGN-OFF
 # Every level from a clean checkout to its filled GDS and the partition's views,
 # the project's own layout, mask, scan, four-state, BIST and flat timing checks
-# on the routed netlists, then the sign-off command on each level, one whole run
-# at a time. Outside CI: about an hour and a half.
+# on the routed netlists, then the sign-off command on each level at both
+# grades, 115 MHz and 135 MHz, one whole run at a time; each grade's top reads
+# the partition's run of the same grade.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The layout reports read the
 # workload's activity from the whole runs, so they come last, with the
 # hand-off views. make release then runs the release bars on both levels,
@@ -215,10 +220,14 @@ signoff: final-sdt_head views-sdt_head gds-top
 	$(MAKE) flat-timing-top check-flat-timing-bad
 	$(MAKE) check-dft check-dft-bad check-bist-sdf check-bist-sdf-bad $(ROUTED_DFT)
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head $(SIGNOFF_FLAGS)
+	signoff run signoff/sdt_head_g135.toml --out build/signoff/sdt_head-g135 $(SIGNOFF_FLAGS)
 	signoff run signoff/shimla_sdt.toml --out build/signoff/shimla_sdt $(SIGNOFF_FLAGS)
+	signoff run signoff/shimla_sdt_g135.toml --out build/signoff/shimla_sdt-g135 $(SIGNOFF_FLAGS)
 	$(MAKE) reports check-reports-bad handoff handoff-bad
 
 .PHONY: release
 release:
 	signoff run signoff/sdt_head.toml --release --out build/signoff/sdt_head.release
+	signoff run signoff/sdt_head_g135.toml --release --out build/signoff/sdt_head-g135.release
 	signoff run signoff/shimla_sdt.toml --release --out build/signoff/shimla_sdt.release
+	signoff run signoff/shimla_sdt_g135.toml --release --out build/signoff/shimla_sdt-g135.release
