@@ -36,7 +36,7 @@ LAYOUT_FLOW_VARIABLES_sdt_head = CTS_ARGS=-keep_tree CLOCK_LAYERS_TCL=$(CURDIR)/
 
 # STAGE INPUTS
 # Scripts that no stage list names are floorplan inputs.
-LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl
+LAYOUT_PLACE_SCRIPTS := scan_clock.tcl scan_stitch.tcl scan_ports.tcl post_place.tcl anchors.tcl
 LAYOUT_CTS_SCRIPTS := spare_cells.tcl clock_tree.tcl post_cts.tcl
 LAYOUT_ROUTE_SCRIPTS := port_antennas.tcl decap.tcl
 LAYOUT_GDS_SCRIPTS := fill.py
