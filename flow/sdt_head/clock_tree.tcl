@@ -17,6 +17,15 @@ set branch_ladder {sg13g2_buf_4 0.060 sg13g2_buf_8 0.120 sg13g2_buf_16 0.3}
 set spine_master sg13g2_inv_16
 set balance_step 0.025
 set leaf_slew_limit 0.19
+# Useful skew by design. The deficit and density SRAMs' reads reach their
+# registers 6.6 to 6.9 ns after the macro's clock at the slow corner, which
+# a 7.407 ns period can't hold with the macro clocked with those registers.
+# Their leaf buffer hangs two stages higher, off a branch, so that their
+# clock pins see the clock about 0.4 ns before the registers on their
+# outputs. The zone SRAM reads in 5.5 ns and keeps its place with the
+# registers.
+set early_macros {u_deficit_integrator.* u_front_end.u_density.*}
+set early_depth 6
 
 proc clock_tree_centre {items} {
   set sum_x 0
@@ -196,7 +205,17 @@ dict for {tap items} $columns {
 dict for {name pins} $macros {
   set items [lmap iterm $pins {clock_tree_item $iterm}]
   set tap [clock_tree_column [lindex [clock_tree_centre $items] 0]]
-  lappend column_loads($tap,8) {*}[clock_tree_level $leaf_ladder clk_macro $items $leaf_size]
+  set early 0
+  foreach pattern $early_macros {
+    if {[string match $pattern $name]} {
+      set early 1
+    }
+  }
+  if {$early} {
+    lappend column_loads($tap,$early_depth) {*}[clock_tree_level $leaf_ladder clk_macro_early $items $leaf_size]
+  } else {
+    lappend column_loads($tap,8) {*}[clock_tree_level $leaf_ladder clk_macro $items $leaf_size]
+  }
 }
 
 # CLOCK GATES
@@ -299,8 +318,10 @@ set trunk_input [clock_tree_buffer sg13g2_buf_16 clk_trunk $trunk_x $trunk_y [li
 # A leaf driver keeps its slew at slow under leaf_slew_limit. Slews at slow
 # run about 1.5 times those at typical, so 0.19 ns holds the clock-pin
 # slew at typical near 0.13 ns.
+# The timer's pin of a database pin, found by its exact name: the names of
+# arrayed instances hold escaped brackets, which a pattern would misread.
 proc clock_tree_pin {iterm} {
-  return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 detailed_placement
@@ -316,6 +337,10 @@ for {set depth 1} {[llength $nets]} {incr depth} {
         continue
       }
       set output [clock_tree_output $inst]
+      # The early leaves keep their skew: balancing leaves them alone.
+      if {[string match clk_macro_early_* [$inst getName]]} {
+        continue
+      }
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         dict lappend depth_cells $depth $inst
         lappend next_nets [$output getNet]
@@ -334,8 +359,10 @@ for {set depth $leaf_depth} {$depth >= 5} {incr depth -1} {
   foreach inst [dict get $depth_cells $depth] {
     if {$depth == $leaf_depth} {
       set leaves($inst) [list $inst]
-    } else {
+    } elseif {[info exists children($inst)]} {
       set leaves($inst) [concat {*}[lmap child $children($inst) {set leaves($child)}]]
+    } else {
+      set leaves($inst) {}
     }
   }
 }
@@ -352,6 +379,9 @@ proc clock_tree_error {cells target} {
   upvar 1 leaves leaves
   set error 0
   foreach inst $cells {
+    if {![llength $leaves($inst)]} {
+      continue
+    }
     set error [expr {$error + abs([clock_tree_leaf_mean $inst] - $target)}]
   }
   return $error
@@ -361,7 +391,7 @@ set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach round {1 2 3} {
   for {set depth 5} {$depth <= $leaf_depth} {incr depth} {
     estimate_parasitics -placement
-    set cells [dict get $depth_cells $depth]
+    set cells [lmap inst [dict get $depth_cells $depth] {expr {[llength $leaves($inst)] ? $inst : [continue]}}]
     set arrivals [lmap inst $cells {clock_tree_leaf_mean $inst}]
     set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
     set moves 0
@@ -389,6 +419,44 @@ foreach round {1 2 3} {
     utl::info FLW 943 "Balance round $round, stage $depth: median [format %.3f $target] ns at the leaves, $moves cells resized."
   }
   detailed_placement
+}
+
+# USEFUL SKEW
+# Each early SRAM's clock against the mean clock of the registers on its
+# outputs, at the slow corner with placement parasitics.
+estimate_parasitics -placement
+dict for {name pins} $macros {
+  set early 0
+  foreach pattern $early_macros {
+    if {[string match $pattern $name]} {
+      set early 1
+    }
+  }
+  if {!$early} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set macro_time [get_property [clock_tree_pin [lindex $pins 0]] arrival_max_rise]
+  set capture_times {}
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        set clock_iterm [[$load getInst] findITerm CLK]
+        if {$clock_iterm ne "NULL"} {
+          lappend capture_times [get_property [clock_tree_pin $clock_iterm] arrival_max_rise]
+        }
+      }
+    }
+  }
+  if {![llength $capture_times]} {
+    utl::error FLW 945 "No register found on the outputs of $name."
+  }
+  set capture_time [expr {[tcl::mathop::+ {*}$capture_times] / [llength $capture_times]}]
+  utl::info FLW 944 [format "Useful skew: %s clocked at %.3f ns, %.3f ns before its %d output registers." \
+    $name $macro_time [expr {$capture_time - $macro_time}] [llength $capture_times]]
 }
 
 # HOLD THE TREE
