@@ -7,6 +7,9 @@
 # - the pixel input's skid buffer and ready register, beside their pins on
 #   the west edge, so that the 1.5 ns left inside the chip for the pixel
 #   port at 135 MHz holds the top's buffer, the wire and the flop.
+# The flow sources this inside a procedure, and the procedures below share
+# these variables.
+global anchor_block anchor_dbu anchor_core anchor_row anchor_early_macros
 set anchor_block [ord::get_db_block]
 set anchor_dbu [$anchor_block getDbUnitsPerMicron]
 set anchor_core [$anchor_block getCoreArea]
