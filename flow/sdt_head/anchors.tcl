@@ -29,29 +29,35 @@ proc anchor_is_register {inst} {
   return [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]
 }
 
-# A buffer that timing-driven placement put between an SRAM output and its
-# register comes out, and its loads join the SRAM's output net.
+# Buffers that timing-driven placement put between an SRAM output and its
+# register come out, chains of them too, and their loads join the SRAM's
+# output net.
 proc anchor_unbuffer {net} {
-  set buffers {}
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
-      lappend buffers [$load getInst]
-    }
-  }
-  foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
+  while 1 {
+    set buffers {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+        lappend buffers [$load getInst]
       }
     }
-    foreach iterm [$buffer getITerms] {
-      $iterm disconnect
+    if {![llength $buffers]} {
+      return
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr ::anchor_unbuffered
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      foreach iterm [$buffer getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr ::anchor_unbuffered
+    }
   }
 }
 
@@ -88,6 +94,13 @@ foreach inst $anchor_macros {
     }
   }
   if {$count != 32} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? \
+          "[[$load getInst] getName] ([[[$load getInst] getMaster] getName])" : [continue]}}]
+        utl::report "  [[$iterm getMTerm] getName]: $loads"
+      }
+    }
     utl::error FLW 950 "Found $count registers on the outputs of [$inst getName], not 32."
   }
   incr anchored $count
