@@ -29,34 +29,77 @@ proc anchor_is_register {inst} {
   return [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]
 }
 
-# Buffers that timing-driven placement put between an SRAM output and its
-# register come out, chains of them too, and their loads join the SRAM's
-# output net.
+# Buffers and pairs of inverters that timing-driven placement put between
+# an SRAM output and its register come out, chains of them too, and their
+# loads join the SRAM's output net.
+proc anchor_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc anchor_remove {inst} {
+  set output [anchor_output $inst]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+
+proc anchor_move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+}
+
 proc anchor_unbuffer {net} {
   while 1 {
-    set buffers {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
-        lappend buffers [$load getInst]
-      }
-    }
-    if {![llength $buffers]} {
-      return
-    }
-    foreach buffer $buffers {
-      set output [[$buffer findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $net
+    set changed 0
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+    foreach cell $loads {
+      set master [[$cell getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        anchor_move_loads [anchor_output $cell] $net
+        anchor_remove $cell
+        incr ::anchor_unbuffered
+        set changed 1
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        # Only an inverter whose every load is an inverter goes, with them.
+        set middle [anchor_output $cell]
+        set seconds [lmap load [$middle getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+        if {![llength $seconds]} {
+          continue
         }
+        set pairs 1
+        foreach second $seconds {
+          if {![regexp {^sg13g2_inv_} [[$second getMaster] getName]]} {
+            set pairs 0
+          }
+        }
+        if {!$pairs} {
+          continue
+        }
+        foreach second $seconds {
+          anchor_move_loads [anchor_output $second] $net
+          anchor_remove $second
+          incr ::anchor_unbuffered
+        }
+        anchor_remove $cell
+        incr ::anchor_unbuffered
+        set changed 1
       }
-      foreach iterm [$buffer getITerms] {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr ::anchor_unbuffered
+    }
+    if {!$changed} {
+      return
     }
   }
 }
@@ -145,5 +188,5 @@ foreach inst [$anchor_block getInsts] {
 if {$pixel_count != 37} {
   utl::error FLW 954 "Anchored $pixel_count registers of the pixel input, not 37."
 }
-utl::info FLW 955 "Anchored $anchored SRAM output registers, with $::anchor_unbuffered buffers taken out before them,\
+utl::info FLW 955 "Anchored $anchored SRAM output registers, with $::anchor_unbuffered buffers and inverters taken out before them,\
   and $pixel_count pixel input registers."
