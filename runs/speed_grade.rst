@@ -1,0 +1,183 @@
+135 MHz speed grade, release 1.3
+================================
+
+The faster grade times the same layout at 7.407 ns in every mode that runs
+the core clock (func, capture and mbist), at 1.08 V and 125 C. This record
+follows the plan's section "Speed grade 135 MHz, release 1.3" and the
+review's findings S1 to S5 ("Review of the 135 MHz speed grade plan").
+
+Starting record: release 1.2 at 7.407 ns
+----------------------------------------
+
+Run on the release 1.2 layouts (tag ``v1.2``, d1e7493, rebuilt at daf172f),
+with the constraints and configurations of commit ba77d4b, before any
+change to the design or the flow:
+
+* ``signoff run signoff/sdt_head_g135.toml --only timing`` and the same for
+  ``signoff/shimla_sdt_g135.toml``, and for both 115 MHz configurations;
+* ``make timing-classes`` on each grade run, which times every mode that
+  runs ``clk``, at slow and fast, on the sign-off's database and
+  parasitics, and puts each failing endpoint in a class
+  (``flow/reports/endpoint_classes.tcl``);
+* ``make flat-timing-top`` at both periods, whose reports now carry the
+  same classes across the hierarchy.
+
+At 8.695 ns both levels still pass every timing check with the new
+constraints (partition 8 of 8 groups, top 8 of 8), and flat timing is
+unchanged: +0.906 ns setup, +0.066 ns hold.
+
+At 7.407 ns, worst setup and hold slack in ns. Func, capture and mbist give
+the same figures at each corner, since their paths differ only in the test
+controls' case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Failing setup endpoints at slow
+   * - partition (sign-off, flat layout)
+     - −0.255
+     - +0.212
+     - +0.740
+     - +0.032
+     - 78
+   * - top (sign-off, partitions by their views)
+     - −0.324
+     - +0.220
+     - +0.905
+     - +0.066
+     - 37
+   * - flat (both levels' netlists)
+     - −0.382
+     - +0.172
+     - +0.694
+     - +0.066
+     - 398
+
+No endpoint misses hold at either corner. The failing setup endpoints at the
+slow corner, by class, with the worst path of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Class
+     - Endpoints
+     - Worst, ns
+     - Worst path
+   * - partition
+     - memory read
+     - 64
+     - −0.255
+     - deficit SRAM 1 ``B_CLK`` (1.414 ns) to ``B_DOUT[30]`` in 6.968 ns,
+       straight into ``rd_data_q[30]``, clocked at 1.243 ns (early)
+   * - partition
+     - other ports
+     - 1
+     - −0.155
+     - ``evt_ready`` (4.5 ns budget) through 13 gates to
+       ``u_event_out.ring_count[4]``
+   * - partition
+     - partition logic
+     - 13
+     - −0.128
+     - deficit 0 ``rd_data_q[14]`` through a ``sg13g2_buf_1`` loaded with
+       0.18 pF (1.05 ns) to ``kept3[0][14]``
+   * - top
+     - pixel port
+     - 37
+     - −0.324
+     - ``pix2_valid`` (5.65 ns budget) through a hold delay cell
+       ``sg13g2_dlygate4sd3_1`` (0.590 ns) and the input buffer (0.208 ns)
+       to ``u_head2/pix_valid``
+   * - flat
+     - memory read
+     - 256
+     - −0.241
+     - ``u_head1``'s deficit SRAM 1 ``B_DOUT[30]`` to ``rd_data_q[30]``
+   * - flat
+     - pixel port
+     - 106
+     - −0.382
+     - ``pix2_valid`` through the same delay cell and both levels' input
+       buffers to ``u_head2/u_pixel_in.ready_q``
+   * - flat
+     - partition logic
+     - 36
+     - −0.104
+     - ``u_head0/u_resampler.next_scale[0]`` to ``next_sum[31]``
+
+The classes memory input, partition edge and top logic have no failing
+endpoint at either level or flat. The pixel port passes in the partition's
+own timing (budget 6.0 ns); it misses only where the top's hold delay cell
+comes in front of it.
+
+SRAM paths in the partition at the slow corner, setup slack in ns, with the
+clock's arrival at the macro and the mean arrival at the registers on its
+outputs (late edge, no derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock
+     - Output registers
+     - Read, 8.695 ns
+     - Read, 7.407 ns
+     - Address, 8.695 ns
+     - Enable, 8.695 ns
+     - Data, 8.695 ns
+   * - deficit 0 (2P 512x32)
+     - 1.407
+     - 1.443
+     - +1.080
+     - −0.208
+     - +3.498
+     - +3.667
+     - +4.024
+   * - deficit 1 (2P 512x32)
+     - 1.414
+     - 1.418
+     - +1.033
+     - −0.255
+     - +4.888
+     - +3.577
+     - +4.838
+   * - density (1P 512x32)
+     - 1.374
+     - 1.419
+     - +1.288
+     - 0.000
+     - +3.944
+     - +3.425
+     - +5.653
+   * - zone (1P 64x64)
+     - 1.357
+     - 1.419
+     - +2.417
+     - +1.129
+     - +2.996
+     - +2.232
+     - +2.643
+
+The macro input paths at risk from the skew are those whose 115 MHz slack
+is under 1.288 ns plus the move, 1.74 ns for a move of 0.45 ns. None of the
+deficit and density SRAMs' address, enable or data paths is: the tightest is
+the density SRAM's enable at +3.425 ns. The zone SRAM takes no skew. At the
+fast corner the tightest macro input hold is deficit 1's address at
++0.032 ns; an earlier macro clock adds to it.
+
+The period variable
+-------------------
+
+Every mode's constraints read the core period from ``CORE_PERIOD_NS``
+(``flow/constraints/common/core_period.sdc``) and stop when it is unset.
+Both configurations of each level set it in all four modes: shift mode
+keeps its 40 ns clocks and reads the period for its reset bound, which is
+half of the core period. The bad case
+``tests/cases/period_unset_sdt_head_g135.toml`` leaves it out of the
+capture mode.
