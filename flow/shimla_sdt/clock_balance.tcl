@@ -3,22 +3,23 @@
 # delay of their view. The partitions get a trunk of large buffers of their
 # own, and the top's registers, whose tree the tree builder has just built,
 # hang on that trunk behind delay stages until they see the clock with the
-# partitions' registers. The pixel nets take no buffer, so hold at the
-# partitions' pixel pins rests on this balance. We bring the middle of the
-# partitions' insertion to between 160 ps and 0 ps ahead of the mean arrival
-# of the top's registers, and aim at the middle of that window, because
-# routing moves the partitions further ahead (the top's own leaf nets gain
-# delay). The delay stages gain less delay from fast to slow than the
-# partitions' trees do, so the window is judged at the corner where the
-# partitions are later, the fast one. In flat timing the event port's
-# output hold at the fast corner counts from the partitions' registers,
-# and fails by 26 ps with the two corners' mean in the window instead.
+# partitions' registers. We bring the middle of the partitions' insertion
+# to within 80 ps of the mean arrival of the top's registers, on the mean of
+# both corners, and aim at the middle of that window.
+# The delay stages are buffers, like the partitions' own trees. Delay cells
+# gain far more delay from fast to slow than those trees do: with them the
+# partitions stood 0.15 ns later at the fast corner than at the slow one,
+# hold repair then put a 0.59 ns delay cell on each pixel input at the top,
+# and the pixel port missed 135 MHz by 0.32 ns. Buffer stages keep the two
+# corners' offsets together, so that hold at the partitions' pixel pins
+# and the event outputs' hold in flat timing rest on this balance at both
+# corners.
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::partition_master sdt_head
 set ::trunk_master sg13g2_buf_16
-set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set delay_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_high 0.08
 set balance_low -0.08
 set balance_aim [expr {($balance_high + $balance_low) / 2}]
