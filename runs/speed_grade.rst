@@ -181,3 +181,10 @@ keeps its 40 ns clocks and reads the period for its reset bound, which is
 half of the core period. The bad case
 ``tests/cases/period_unset_sdt_head_g135.toml`` leaves it out of the
 capture mode.
+``signoff run tests/cases/period_unset_sdt_head_g135.toml --only timing``
+on the release 1.2 partition stopped in that mode, as it must: every timing
+group failed with ``Error: flow/constraints/common/core_period.sdc:8:
+CORE_PERIOD_NS is unset or not a number`` from the capture mode's session
+at the slow corner, and the verdict was SIGNOFF FAIL. Synthesis, which only
+warns on a constraint that fails, checks the variable itself in
+``tools/synth.tcl`` before it reads the constraints.
