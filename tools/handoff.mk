@@ -91,7 +91,8 @@ $(foreach rc,$(HANDOFF_RC_CORNERS),$(HANDOFF)/$(1)/$(2)_$(rc).spef): $(HANDOFF)/
 
 # MODES
 # Each mode's constraints as the sign-off reads them, resolved on the routed
-# layout at the flow's corners, then checked.
+# layout at the flow's corners, then checked: the 115 MHz grade's under the
+# level's name, the 135 MHz grade's with _g135 after it.
 $(HANDOFF)/$(1)/$(2)_%.sdc: flow/constraints/$(2)/%.sdc $(handoff_final_$(1)).gds \
     $(HANDOFF)/$(1)/$(2)_$(HANDOFF_RC).spef $(HANDOFF)/$(1)/$(2).v flow/handoff/constraints.tcl \
     flow/handoff/read_back.tcl $(call layout_constraints,$(2)) \
@@ -100,13 +101,25 @@ $(HANDOFF)/$(1)/$(2)_%.sdc: flow/constraints/$(2)/%.sdc $(handoff_final_$(1)).gd
 	@echo "constraints of $(1), mode $$*"
 	@$$(call handoff_session,$(1),constraints,constraints_$$*,HANDOFF_DB=$(handoff_db_$(1)) \
 	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/$(2)_$(HANDOFF_RC).spef HANDOFF_MODE_SDC=$$< \
-	  HANDOFF_SDC=$(CURDIR)/$$@ HANDOFF_CORNERS="slow fast" \
+	  HANDOFF_SDC=$(CURDIR)/$$@ HANDOFF_CORNERS="slow fast" CORE_PERIOD_NS=$(MAIN_PERIOD_NS) \
+	  HANDOFF_LIBS_slow="$(call handoff_libs_$(2),slow)" HANDOFF_LIBS_fast="$(call handoff_libs_$(2),fast)")
+	@$$(call handoff_sdc_check,$(1),$$@)
+
+$(HANDOFF)/$(1)/$(2)_g135_%.sdc: flow/constraints/$(2)/%.sdc $(handoff_final_$(1)).gds \
+    $(HANDOFF)/$(1)/$(2)_$(HANDOFF_RC).spef $(HANDOFF)/$(1)/$(2).v flow/handoff/constraints.tcl \
+    flow/handoff/read_back.tcl $(call layout_constraints,$(2)) \
+    $(call handoff_libs_$(2),slow) $(call handoff_libs_$(2),fast) \
+    $(call handoff_received_$(2),slow) $(call handoff_received_$(2),fast)
+	@echo "constraints of $(1), mode $$*, 135 MHz"
+	@$$(call handoff_session,$(1),constraints,constraints_g135_$$*,HANDOFF_DB=$(handoff_db_$(1)) \
+	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/$(2)_$(HANDOFF_RC).spef HANDOFF_MODE_SDC=$$< \
+	  HANDOFF_SDC=$(CURDIR)/$$@ HANDOFF_CORNERS="slow fast" CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	  HANDOFF_LIBS_slow="$(call handoff_libs_$(2),slow)" HANDOFF_LIBS_fast="$(call handoff_libs_$(2),fast)")
 	@$$(call handoff_sdc_check,$(1),$$@)
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(2),.gds .v .cdl .lef $(foreach rc,$(HANDOFF_RC_CORNERS),_$(rc).spef) \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(FLAT_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(FLAT_MODES),_$(mode).sdc _g135_$(mode).sdc))
 endef
 $(foreach set,$(HANDOFF_LEVELS),$(eval $(call handoff_set,$(set),$(handoff_level_$(set)))))
 

@@ -30,8 +30,9 @@ $(CURDIR)/build/signoff/%/activity/activity.tcl:
 	@echo "the workload's activity $@ is missing: run the sign-off of $* first"; false
 
 # $(1) level, $(2) script, $(3) log name, $(4) variables
+# The layout reports are those of the main grade, 115 MHz.
 report_session = mkdir -p $(REPORT_DIR)/$(1)/logs; \
-  $(4) REPORT_LEVEL=$(1) REPORT_CONFIG=$(REPORT_DIR)/$(1)/config.tcl \
+  CORE_PERIOD_NS=$(MAIN_PERIOD_NS) $(4) REPORT_LEVEL=$(1) REPORT_CONFIG=$(REPORT_DIR)/$(1)/config.tcl \
   REPORT_DB=$(report_db_$(1)) REPORT_SPEF=$(report_spef_$(1)) \
   $(report_run) $(2) > $(REPORT_DIR)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(REPORT_DIR)/$(1)/logs/$(3).log; false; }

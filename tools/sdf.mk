@@ -35,13 +35,14 @@ sdf_layout = rm -rf $(2); \
   $(call sdf_write,sdt_head,$(1),$(SDF_HEAD_ODB),$(2)); \
   $(call sdf_write,shimla_sdt,$(1),$(SDF_TOP_ODB),$(2))
 
-# $(1) work folder, $(2) corner, $(3) models
+# $(1) work folder, $(2) corner, $(3) models, $(4) bench (the locked bench
+# by default)
 # The SRAM models are read without FUNCTIONAL, so that their own timing
 # paths and checks take the delays. A timing violation turns the flop's
 # state unknown. Only exit 0 with the bench's PASS line and no violation
 # passes.
 sdf_simulate = name=$(notdir $(1)); \
-  printf '%s\n' $(3) $(1)/shimla_sdt.v $(1)/sdt_head.v $(DFT_BENCH)/bist_tap_tb.sv > $(1)/files.f; \
+  printf '%s\n' $(3) $(1)/shimla_sdt.v $(1)/sdt_head.v $(or $(4),$(DFT_BENCH)/bist_tap_tb.sv) > $(1)/files.f; \
   annotations="-sdf $(sdf_triple_$(2)):bist_tap_tb.dut=$(1)/shimla_sdt.sdf"; \
   for instance in $(SDF_HEAD_INSTANCES); do \
     annotations="$$annotations -sdf $(sdf_triple_$(2)):bist_tap_tb.dut.$$instance=$(1)/sdt_head.sdf"; \
@@ -63,9 +64,22 @@ sdf_simulate = name=$(notdir $(1)); \
 .PHONY: check-bist-sdf check-bist-sdf-bad $(addprefix check-bist-sdf-,$(SDF_CORNERS))
 check-bist-sdf: $(addprefix check-bist-sdf-,$(SDF_CORNERS))
 
+# Each corner runs the bench at both grades' core periods on the same
+# delays. The 135 MHz run takes a copy of the locked bench whose clk period
+# alone is changed, and the copy must differ from it in that one line.
+SDF_GRADE_LINE = localparam real CLK_PERIOD = $(GRADE_PERIOD_NS);
+sdf_grade_bench = sed 's/^\(  *\)localparam real CLK_PERIOD = $(MAIN_PERIOD_NS);$$/\1$(SDF_GRADE_LINE)/' \
+  $(DFT_BENCH)/bist_tap_tb.sv > $(1); \
+  test "$$(diff $(DFT_BENCH)/bist_tap_tb.sv $(1) | grep -c '^[<>]')" -eq 2 \
+  || { echo "BIST FAIL the bench's clk period line was not found once"; exit 1; }; \
+  grep -q '$(SDF_GRADE_LINE)' $(1)
+
 $(addprefix check-bist-sdf-,$(SDF_CORNERS)): check-bist-sdf-%:
 	@$(call sdf_layout,$*,$(SDF_WORK)/$*)
 	@$(call sdf_simulate,$(SDF_WORK)/$*,$*,$(dft_models))
+	@rm -rf $(SDF_WORK)/g135_$* && cp -r $(SDF_WORK)/$* $(SDF_WORK)/g135_$*
+	@$(call sdf_grade_bench,$(SDF_WORK)/g135_$*/bist_tap_tb.sv)
+	@$(call sdf_simulate,$(SDF_WORK)/g135_$*,$*,$(dft_models),$(SDF_WORK)/g135_$*/bist_tap_tb.sv)
 
 # The check has to fail at the slow corner with the queue SRAM's read arcs
 # set to 20 ns, above two clock periods, and name memory 16 alone.
