@@ -76,6 +76,13 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
+# Hold repair at the top works at the fast corner, and what it puts in front
+# of the pixel inputs is paid again at slow inside the pixel port's 1.50 ns
+# at 135 MHz. The delay cells gain 3.1 times their fast delay at slow
+# (sg13g2_dlygate4sd1_1: 0.077 and 0.236 ns on a pixel input), a buffer 2.6
+# times (sg13g2_buf_1: 0.037 and 0.097 ns), so hold is repaired with buffers.
+export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
 # ROUTE
 # A diode beside each partition input and each gate that a partition drives
 # goes in before global routing, since the partition's abstract carries no
