@@ -441,3 +441,75 @@ began.
        where four reach every sink.
      - Wording corrected.
      - none needed
+
+135 MHz speed grade
+-------------------
+
+S1 to S5 were found in a review of the plan's 135 MHz speed grade for
+release 1.3 (Shimla-SDT plan, section Speed grade 135 MHz, release 1.3),
+made with the requirements, the plan, the locked limits and the sign-off
+command's help on timing, projects and levels, with release 1.2's records
+and RTL for figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - serious
+     - The locked ``clk`` entry (8.695 ns, func, capture and mbist) binds
+       first, and ``period_ns`` is the main mode's first clock only. A grade
+       configuration whose capture or mbist constraints still said 8.695 ns
+       would pass the sdc check, time those modes at 8.695 ns, and pass a
+       goal of ``period_ns`` at most 7.407 on func alone.
+     - Every mode's constraints take the core period from
+       ``CORE_PERIOD_NS`` alone (``flow/constraints/common/core_period.sdc``)
+       and stop when it is unset; both configurations of each level set it
+       in all four modes.
+     - the grade's whole runs, each mode's timing at slow and fast at
+       7.407 ns; the bad case ``tests/cases/period_unset_sdt_head_g135.toml``
+       stops with SIGNOFF FAIL (``runs/speed_grade.rst``, The period
+       variable)
+   * - S2
+     - serious
+     - The top's modes and partition entry sat in the file that both top
+       configurations share, and the entry read the 115 MHz partition run:
+       the grade's top would count the partitions' 115 MHz power, feed
+       115 MHz currents to IR and pass its levels check on the 115 MHz
+       verdict.
+     - The modes and the ``sdt_head`` entry moved into
+       ``signoff/shimla_sdt.toml`` and ``signoff/shimla_sdt_g135.toml``; the
+       grade's entry reads ``build/signoff/sdt_head-g135/report.json``.
+     - ``shimla_sdt-g135``'s whole run, whose power, ir and levels items
+       name the partition's grade run (``runs/speed_grade.rst``)
+   * - S3
+     - minor
+     - The utilisation window was converted to cell area alone (9,700 um²);
+       ``make check-layout-head`` counts cells and macros against the core,
+       so 52.5% leaves about 16,000 um².
+     - Headroom taken as about 16,000 um².
+     - ``make check-layout-head`` on the grade's layout
+       (``runs/speed_grade.rst``, Cells, area and utilisation)
+   * - S4
+     - minor
+     - The plan expected mbist to miss behind a compare after the 6.9 ns
+       access; the wrappers register the macro output and the compares read
+       that register, so no compare follows the access.
+     - No RTL change; mbist timed with the func read paths.
+     - the grade's mbist mode at slow and fast, which gives the func
+       figures (``runs/speed_grade.rst``)
+   * - S5
+     - minor
+     - The skew was given as the macros 0.3 to 0.5 ns ahead of their
+       capture registers, a move of 0.55 to 0.75 ns from release 1.2's
+       offset, twice what the read path needs; enable setup is up to
+       0.97 ns, and the zone memory needs no skew.
+     - A move of about 0.35 to 0.45 ns on the deficit and density macros
+       alone; the macro input paths at risk listed before the tree changed.
+     - the SRAM read and input paths before and after, at slow and fast
+       (``runs/speed_grade.rst``, Memory reads and inputs)

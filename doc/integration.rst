@@ -67,6 +67,61 @@ setup and OCV), so the receiver's outputs should reach the pins with the
 5.65 ns budget and no more wire than these assumptions allow. Every input
 that the block reads meets a buffer beside its pin.
 
+Speed grades
+------------
+
+Release 1.3 is one layout and one GDS for two grades of the chip: 115 MHz
+(8.695 ns), the main sign-off, and 135 MHz (7.407 ns), both at the slow
+corner (1.08 V, 125 C). Only ``clk`` changes, in the func, capture and
+mbist modes; scan shift stays at 25 MHz, ``hclk`` at 100 MHz and ``tck`` at
+20 MHz, and the uncertainty stays 0.26 ns for setup and 50 ps for hold.
+The port budgets are the same in ns at both grades, so what they leave
+inside the block shrinks with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Inside the chip at 115 MHz
+     - Inside the chip at 135 MHz
+     - Partition's derived budget, and what it leaves inside at 135 MHz
+   * - pixels in and ``pix_ready`` out
+     - 5.65 ns
+     - 2.79 ns
+     - 1.50 ns
+     - 6.0 ns, 1.15 ns
+   * - events
+     - 3.9 ns
+     - 4.54 ns
+     - 3.25 ns
+     - 4.5 ns (east-edge ports), 2.65 ns
+   * - AHB-Lite (``hclk``)
+     - 5.0 ns
+     - 4.74 ns
+     - 4.74 ns
+     - on ``hclk`` at the top only
+
+Each mode's constraints in the hand-off take the period as the sign-off
+does: ``shimla_sdt_<mode>.sdc`` at 115 MHz and ``shimla_sdt_g135_<mode>.sdc``
+at 135 MHz, and the same for the partition. The chip must pick one set per
+grade. At 135 MHz the pixel receiver has no more margin than at 115 MHz in
+its own 5.65 ns; inside the block, flat timing of the pixel inputs misses
+by 0.025 ns on the layouts of this release (Open items in the README), so
+the 135 MHz grade is not yet released.
+
+Power on the workload at the typical corner, by the sign-off: the
+partition 20.88 mW at 115 MHz and 24.31 mW at 135 MHz. The chip's figure
+at each grade is in ``runs/speed_grade.rst``.
+
+Changes since release 1.2: the deficit and density SRAMs take their clock
+about 0.4 to 0.5 ns before the registers on their outputs (useful skew by
+design in the partition's tree), those registers and the pixel input's
+registers sit beside their pins, the top's clock balance reads the
+registers' insertion from the partition's view, and hold at the top is
+repaired with buffers. The function, the outline, the pins and the taps
+are release 1.2's; every layer of both levels changes.
+
 Clocks and resets
 -----------------
 

@@ -188,3 +188,141 @@ CORE_PERIOD_NS is unset or not a number`` from the capture mode's session
 at the slow corner, and the verdict was SIGNOFF FAIL. Synthesis, which only
 warns on a constraint that fails, checks the variable itself in
 ``tools/synth.tcl`` before it reads the constraints.
+
+Layouts of release 1.3
+----------------------
+
+Each layout below was built from a clean ``build/`` at the commit named,
+with the flow at 7.407 ns (``LAYOUT_PERIOD_NS``), and timed with
+``signoff run ... --only timing`` on both configurations of its level,
+``make timing-classes`` on the grade's run and ``make flat-timing-top``.
+Worst setup and hold slack in ns; func, capture and mbist gave the same
+figures at each corner in every run, so the mbist mode follows the func
+read paths (S4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Change, and the cause it answers
+     - Partition 135 MHz, slow setup / fast hold
+     - Top 135 MHz
+     - Flat 135 MHz, slow setup
+   * - g1 (1a5a987, b87fd22)
+     - deficit and density SRAM clocks on early leaves, output registers
+       beside ``B_DOUT`` with no buffer, pixel registers beside their
+       pins; top delay stages of buffers
+     - +0.021 / +0.057
+     - −0.018
+     - −0.201
+   * - g2 (2dba3af)
+     - the partition view's ``min_clock_tree_path`` follows the earliest
+       register (the early SRAM clocks had set it, the top balanced 0.19 ns
+       off and ``make check-layout-head`` failed: mean insertion 1.269 ns
+       against 1.075 ns in the view)
+     - same layout
+     - −0.005
+     - −0.070
+   * - g3 (f6bf7be)
+     - top hold repair with buffers, not delay cells (the two delay cells on
+       each pixel input cost 0.517 ns at slow for 0.172 ns at fast)
+     - same layout
+     - +0.021 / +0.067
+     - −0.025
+
+At g1 the 115 MHz timing of the same layouts was +1.309 ns (partition,
+against +1.033 ns in release 1.2) and +1.270 ns (top); at g3 flat timing at
+8.695 ns is +1.263 ns setup and +0.082 ns hold, and the top's 115 MHz
+setup +1.283 ns at g2.
+
+Memory reads and inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM paths of the g1 partition at the slow corner, from ``make
+timing-classes`` on its runs at both periods (clock arrival at the macro
+and mean arrival at the registers on its outputs, late edge, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock
+     - Output registers
+     - Move from release 1.2
+     - Read, 8.695 / 7.407
+     - Address, 8.695 / 7.407
+     - Enable, 8.695 / 7.407
+     - Data, 8.695 / 7.407
+     - Hold at fast, address / enable / data
+   * - deficit 0
+     - 1.002
+     - 1.422
+     - 0.456 earlier
+     - +1.470 / +0.182
+     - +3.618 / +2.330
+     - +3.308 / +2.020
+     - +4.282 / +2.994
+     - +0.303 / +0.372 / +0.223
+   * - deficit 1
+     - 1.046
+     - 1.445
+     - 0.403 earlier
+     - +1.436 / +0.148
+     - +5.027 / +3.739
+     - +3.967 / +2.679
+     - +5.207 / +3.919
+     - +0.091 / +0.315 / +0.068
+   * - density
+     - 0.969
+     - 1.411
+     - 0.487 earlier
+     - +1.712 / +0.424
+     - +3.401 / +2.113
+     - +3.106 / +1.818
+     - +5.644 / +4.356
+     - +0.146 / +0.379 / +0.282
+   * - zone (no skew)
+     - 1.430
+     - 1.441
+     - none by design
+     - +2.313 / +1.025
+     - +3.507 / +2.219
+     - +2.439 / +1.151
+     - +2.765 / +1.477
+     - +0.084 / +0.151 / +0.057
+
+The read paths went from −0.208, −0.255 and 0.000 ns at 7.407 ns to
++0.182, +0.148 and +0.424 ns. The density macro moved 0.487 ns, a little
+past the plan's 0.35 to 0.45 ns, since its leaf sits at the same depth as
+the deficit macros' and its output registers take the clock later. No
+macro input path was under the 1.74 ns of the starting record, and the
+tightest after the move is the density enable at +1.818 ns at 7.407 ns.
+Hold at fast on the macro inputs is at least +0.068 ns (deficit 1 data).
+
+Pixel port
+~~~~~~~~~~
+
+Release 1.2 at 7.407 ns: top −0.324 ns and flat −0.382 ns, both on
+``pix2_valid`` behind a 0.590 ns delay cell that hold repair put at the
+top. At g3 the top's worst pixel path is +0.021 ns and flat timing's is
+−0.025 ns (``pix2_valid`` to ``u_head2/u_pixel_in.ready_q``: 0.346 ns at
+the top through two ``sg13g2_buf_1`` hold buffers and the input buffer,
+0.584 ns in the partition through its input buffer, a hold buffer and
+three gates, 0.339 ns setup, and 0.247 ns between the flat mean arrival at
+its late edge and the ready flop's early edge). Only two endpoints fail,
+both at slow; every other class passes flat.
+
+Cells, area and utilisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The g1 partition: 24,961 cells synthesized (release 1.2: 24,758), cell
+area 666,509 um² (659,137), utilisation after the tree 52.09% of the core
+by ``make check-layout-head`` (51.74%), inside the 51.5% to 52.5% window
+(S3). The outline is release 1.2's.
+
+Power
+~~~~~
+
+Whole runs on the g1 partition: ``sdt_head`` SIGNOFF PASS (29 passed),
+power 20.879 mW against release 1.2's 20.76 (guard 21.8, aim 27.4);
+``sdt_head-g135`` SIGNOFF PASS (29 passed), 24.306 mW (aim 25.6).
