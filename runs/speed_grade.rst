@@ -230,6 +230,21 @@ read paths (S4).
      - +0.021 / +0.067
      - −0.025
 
+A fourth step was laid out after g3 and is not on main, since no whole
+sign-off run read it. Its cause: flat timing counts the pixel paths from
+the mean arrival of every register, where each level counts from its own,
+and the partition's repair stopped where its own timing passed. The
+partition's layout constraints (``flow/constraints/sdt_head/flow.sdc``)
+gave the pixel inputs and ``pix_ready`` 6.15 ns in place of the derived
+6.0 ns (``set_input_delay {*}$outside -max 6.15 $pixel_inputs`` and the
+same for the output), the sign-off modes unchanged. The partition and top
+were laid out again from f6bf7be with that change: the flow's own worst
+setup slack at 7.407 ns +0.06 ns, utilisation 51.95%, the view's insertion
+1.244 ns against the registers' 1.279 ns, and flat timing +0.001 ns setup
+at slow at 135 MHz (+1.289 ns at 115 MHz) and +0.085 ns hold at fast. The
+partition's and the top's own timing runs and the whole runs were not made
+on it.
+
 At g1 the 115 MHz timing of the same layouts was +1.309 ns (partition,
 against +1.033 ns in release 1.2) and +1.270 ns (top); at g3 flat timing at
 8.695 ns is +1.263 ns setup and +0.082 ns hold, and the top's 115 MHz

@@ -21,6 +21,44 @@ pin on the east edge. The top stacks four copies in one column
 
 ## Status
 
+Main holds the work of **release 1.3**, a 135 MHz speed grade of both
+levels on one layout (`runs/speed_grade.rst`, and the plan's section
+"Speed grade 135 MHz, release 1.3"). It is not released: release 1.2's
+tag stays the last release. On the layouts that main builds at commit
+f6bf7be (each from a clean `build/` on this machine), the whole sign-off
+runs with `--record` gave:
+
+| Configuration | Verdict | Setup, slow | Hold, fast | Power |
+| --- | --- | --- | --- | --- |
+| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.309 ns | +0.057 ns | 20.88 mW (guard 21.8, aim 27.4) |
+| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.021 ns | +0.057 ns | 24.31 mW (aim 25.6) |
+| `shimla_sdt` (115 MHz) | see `runs/speed_grade.rst` | +1.283 ns (timing run) | +0.050 ns | see `runs/speed_grade.rst` |
+| `shimla_sdt-g135` (135 MHz) | see `runs/speed_grade.rst` | +0.021 ns (timing run) | +0.067 ns | see `runs/speed_grade.rst` |
+
+Flat timing (`make flat-timing-top`) on the same layouts: +1.263 ns setup
+and +0.082 ns hold at 115 MHz; at 135 MHz −0.025 ns setup at slow on two
+pixel paths (pix2_valid and pix3_valid to the ready flop) and +0.082 ns
+hold at fast. The partition's utilisation is 52.09%
+(`make check-layout-head`, window 51.5% to 52.5%).
+
+Open on main for release 1.3:
+
+- Flat timing at 135 MHz misses by 0.025 ns (best flat period 7.432 ns,
+  134.6 MHz), listed in `signoff/pending` as the project's own row. A
+  partition layout whose flow gives the pixel paths 0.15 ns of margin
+  (input and `pix_ready` budgets of 6.15 ns in the layout constraints
+  alone) gave flat +0.001 ns; it is not on main, since no whole sign-off
+  run has read it.
+- `make signoff` and `make release` were not run end to end on these
+  layouts in a clean clone: the four whole runs above ran one by one in
+  the working tree, and the project's scan, four-state, BIST with routed
+  delays, mask comparison against release 1.2, layout reports and hand-off
+  set were not run on them. No tag for 1.3.
+- New pictures of both levels are from these layouts where committed
+  beside this README; the mask comparison against release 1.2 is not made.
+
+The rest of this section describes release 1.2.
+
 Main holds **release 1.2**, revision 3 on every layer with the power and
 area recovered (`doc/plan.rst`, Release 1.2): clock gating at its cause in
 the flow's constraints (`runs/clock_gating.rst`), the residual window's
@@ -218,7 +256,10 @@ runs `signoff run --early` on every level.
 ## Sign-off
 
 The project needs the installed `signoff` command, configured in
-`signoff/sdt_head.toml` and `signoff/shimla_sdt.toml` (with
-`signoff/shimla_sdt.common.toml`). Only SIGNOFF PASS is signed off. The
+`signoff/sdt_head.toml` and `signoff/shimla_sdt.toml` at 115 MHz and
+`signoff/sdt_head_g135.toml` and `signoff/shimla_sdt_g135.toml` at 135 MHz
+(with `signoff/sdt_head.common.toml` and `signoff/shimla_sdt.common.toml`).
+Each sets the core period of every mode in `CORE_PERIOD_NS`, which the
+constraints require; the grade's top reads the partition's grade run. Only SIGNOFF PASS is signed off. The
 limits in `signoff/*.limits.toml` are the specification's and are never
 edited here.
