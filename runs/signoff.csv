@@ -1,18 +1,32 @@
 name,figure,value
 sdt_head,bench_line_cycles,1088
-sdt_head,cell_area_um2,659137
+sdt_head,cell_area_um2,666509
 sdt_head,core_area_um2,2.10808e+06
 sdt_head,die_area_um2,2.13308e+06
 sdt_head,excepted_endpoints,2336
 sdt_head,exceptions,10
-sdt_head,hold_slack_ns,0.031897
-sdt_head,max_delays_ns,4.35
+sdt_head,hold_slack_ns,0.056988
+sdt_head,max_delays_ns,4.3475
 sdt_head,period_ns,8.695
-sdt_head,power_mw,20.7593
-sdt_head,setup_slack_ns,1.03336
-sdt_head,synth_cells,24758
+sdt_head,power_mw,20.8791
+sdt_head,setup_slack_ns,1.30944
+sdt_head,synth_cells,24961
 sdt_head,timed_endpoints,58464
-sdt_head,wire_length_um,1.99064e+06
+sdt_head,wire_length_um,1.99374e+06
+sdt_head-g135,bench_line_cycles,1088
+sdt_head-g135,cell_area_um2,666509
+sdt_head-g135,core_area_um2,2.10808e+06
+sdt_head-g135,die_area_um2,2.13308e+06
+sdt_head-g135,excepted_endpoints,2336
+sdt_head-g135,exceptions,10
+sdt_head-g135,hold_slack_ns,0.056988
+sdt_head-g135,max_delays_ns,3.7035
+sdt_head-g135,period_ns,7.407
+sdt_head-g135,power_mw,24.306
+sdt_head-g135,setup_slack_ns,0.021443
+sdt_head-g135,synth_cells,24961
+sdt_head-g135,timed_endpoints,58464
+sdt_head-g135,wire_length_um,1.99374e+06
 shimla_sdt,bench_line_cycles,1088
 shimla_sdt,cell_area_um2,80187.4
 shimla_sdt,core_area_um2,1.00761e+07
