@@ -28,16 +28,16 @@ sdt_head-g135,synth_cells,24961
 sdt_head-g135,timed_endpoints,58464
 sdt_head-g135,wire_length_um,1.99374e+06
 shimla_sdt,bench_line_cycles,1088
-shimla_sdt,cell_area_um2,80187.4
+shimla_sdt,cell_area_um2,82854.6
 shimla_sdt,core_area_um2,1.00761e+07
 shimla_sdt,die_area_um2,1.0468e+07
-shimla_sdt,excepted_endpoints,3178
+shimla_sdt,excepted_endpoints,3310
 shimla_sdt,exceptions,25
-shimla_sdt,hold_slack_ns,0.065956
-shimla_sdt,max_delays_ns,83.045
+shimla_sdt,hold_slack_ns,0.066816
+shimla_sdt,max_delays_ns,83.0425
 shimla_sdt,period_ns,8.695
-shimla_sdt,power_mw,85.9473
-shimla_sdt,setup_slack_ns,0.964149
-shimla_sdt,synth_cells,2229
-shimla_sdt,timed_endpoints,8719
-shimla_sdt,wire_length_um,1.32403e+06
+shimla_sdt,power_mw,86.5046
+shimla_sdt,setup_slack_ns,1.30943
+shimla_sdt,synth_cells,2230
+shimla_sdt,timed_endpoints,8785
+shimla_sdt,wire_length_um,1.30018e+06

@@ -341,3 +341,12 @@ Power
 Whole runs on the g1 partition: ``sdt_head`` SIGNOFF PASS (29 passed),
 power 20.879 mW against release 1.2's 20.76 (guard 21.8, aim 27.4);
 ``sdt_head-g135`` SIGNOFF PASS (29 passed), 24.306 mW (aim 25.6).
+
+Whole run of the top at 115 MHz on the g3 layouts (commit f6bf7be):
+``shimla_sdt`` SIGNOFF PASS (30 passed), setup +1.309 ns, hold
++0.067 ns, chip power 86.505 mW against release 1.2's 85.95 (guard 90.2,
+aim 113); it names the partition's run ``build/signoff/sdt_head``. The
+grade's top run, ``shimla_sdt-g135``, reads ``build/signoff/sdt_head-g135``
+(its log names that report for the partition's black box); it had passed
+every group up to lvs when this record was written, and its verdict and
+power are not given here.
