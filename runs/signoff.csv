@@ -41,3 +41,17 @@ shimla_sdt,setup_slack_ns,1.30943
 shimla_sdt,synth_cells,2230
 shimla_sdt,timed_endpoints,8785
 shimla_sdt,wire_length_um,1.30018e+06
+shimla_sdt-g135,bench_line_cycles,1088
+shimla_sdt-g135,cell_area_um2,82854.6
+shimla_sdt-g135,core_area_um2,1.00761e+07
+shimla_sdt-g135,die_area_um2,1.0468e+07
+shimla_sdt-g135,excepted_endpoints,3310
+shimla_sdt-g135,exceptions,25
+shimla_sdt-g135,hold_slack_ns,0.066816
+shimla_sdt-g135,max_delays_ns,81.1105
+shimla_sdt-g135,period_ns,7.407
+shimla_sdt-g135,power_mw,100.579
+shimla_sdt-g135,setup_slack_ns,0.021428
+shimla_sdt-g135,synth_cells,2230
+shimla_sdt-g135,timed_endpoints,8785
+shimla_sdt-g135,wire_length_um,1.30018e+06

@@ -347,6 +347,7 @@ Whole run of the top at 115 MHz on the g3 layouts (commit f6bf7be):
 +0.067 ns, chip power 86.505 mW against release 1.2's 85.95 (guard 90.2,
 aim 113); it names the partition's run ``build/signoff/sdt_head``. The
 grade's top run, ``shimla_sdt-g135``, reads ``build/signoff/sdt_head-g135``
-(its log names that report for the partition's black box); it had passed
-every group up to lvs when this record was written, and its verdict and
-power are not given here.
+(its log names that report for the partition's black box); it ended
+SIGNOFF PASS (30 passed), setup +0.021 ns at slow, hold +0.067 ns at fast,
+chip power 100.58 mW (aim 106). Flat timing at 135 MHz, the project's own
+check, still misses by 0.025 ns on these layouts (``signoff/pending``).

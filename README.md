@@ -33,7 +33,7 @@ runs with `--record` gave:
 | `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.309 ns | +0.057 ns | 20.88 mW (guard 21.8, aim 27.4) |
 | `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.021 ns | +0.057 ns | 24.31 mW (aim 25.6) |
 | `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.309 ns | +0.067 ns | 86.51 mW (guard 90.2, aim 113) |
-| `shimla_sdt-g135` (135 MHz) | whole run not finished when this was written; its timing run passed | +0.021 ns (timing run) | +0.067 ns | not yet read (aim 106) |
+| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.021 ns | +0.067 ns | 100.58 mW (aim 106) |
 
 Flat timing (`make flat-timing-top`) on the same layouts: +1.263 ns setup
 and +0.082 ns hold at 115 MHz; at 135 MHz −0.025 ns setup at slow on two
