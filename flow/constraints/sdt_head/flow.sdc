@@ -7,6 +7,18 @@ create_clock -name clk -period $core_period_ns [get_ports clk]
 source flow/constraints/common/margins.sdc
 source flow/constraints/sdt_head/ports.sdc
 
+# PIXEL PORT, LAYOUT MARGIN
+# At 135 MHz the pixel port leaves 1.50 ns inside the chip. Each level's own
+# timing counts the port from its own registers' mean arrival, flat timing
+# from the mean of every register, and the partition's view stands for its
+# paths at the top; after the partition's part and the top's wires and hold
+# buffers, flat timing missed by 0.025 ns on pix_valid to the ready flop.
+# The layout gives the partition's part of the pixel paths 0.15 ns less than
+# the derived 6.0 ns, so that repair leaves that margin to the chip; the
+# sign-off modes keep the derived budgets.
+set_input_delay {*}$outside -max 6.15 $pixel_inputs
+set_output_delay {*}$outside -max 6.15 [get_ports pix_ready]
+
 # TEST MODE
 # test_mode is set before a test starts and held while the clocks run, and
 # every sign-off mode fixes it by case analysis. Here it keeps its port budget
