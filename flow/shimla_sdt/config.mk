@@ -94,3 +94,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/block_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/decap_after_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# On the routed database, the pixel inputs that the top's hold repair left
+# short of setup at 135 MHz, with hold to spare at fast, each give up one
+# hold buffer (eco.tcl). The bounds are the flow's own extraction's, which
+# read setup about 5 ps under and hold about 15 ps over the sign-off's on
+# these paths; the floor keeps at least 0.05 ns of hold by the sign-off.
+export ECO_SETUP_BELOW = 0.10
+export ECO_HOLD_ABOVE = 0.12
+export ECO_HOLD_FLOOR = 0.07
