@@ -62,6 +62,7 @@ TOP_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST_$(TOP)) $(LAYOUT_SDC_$(TOP)) $(call layo
 TOP_PLACE_INPUTS = $(call top_scripts,scan_stitch.tcl) $(call head_scripts,scan_stitch.tcl scan_clock.tcl)
 TOP_CTS_INPUTS = $(call top_scripts,spare_cells.tcl clock_tree.tcl post_cts.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS = $(call top_scripts,block_antennas.tcl decap.tcl decap_after_route.tcl)
+TOP_ECO_INPUTS = $(call top_scripts,eco.tcl)
 TOP_FINAL_INPUTS = $(call head_scripts,fill.py)
 
 # A stage's stamp hashes its inputs and its part of the config.mk.
@@ -74,6 +75,7 @@ $(eval $(call top_stamp,floorplan,$(call layout_settings_head,$(TOP)),$(TOP_FLOO
 $(eval $(call top_stamp,place,$(call layout_settings_part,$(TOP),PLACE),$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,cts,$(call layout_settings_part,$(TOP),CLOCK TREE),$(TOP_CTS_INPUTS)))
 $(eval $(call top_stamp,route,$(call layout_settings_part,$(TOP),ROUTE),$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,eco,$(call layout_settings_part,$(TOP),ECO),$(TOP_ECO_INPUTS)))
 $(eval $(call top_stamp,final,$(call layout_settings_part,$(TOP),FINAL),$(TOP_FINAL_INPUTS)))
 
 # FLOORPLAN
@@ -128,8 +130,16 @@ $(top_stages)/5_route: $(top_stages)/4_cts $(top_stages)/route.sha
 	$(top_flow) do-route
 	touch $@
 
+# ECO ON THE ROUTED DATABASE
+# flow/shimla_sdt/eco.tcl reads the router's last database (5_3_fillcell.odb)
+# and writes 5_route.odb, which the final stage reads, so a rerun starts
+# from the routed database again.
+$(top_stages)/5_eco: $(top_stages)/5_route $(top_stages)/eco.sha
+	$(call top_run,flow/$(TOP)/eco.tcl,5_eco)
+	touch $@
+
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-$(top_stages)/6_final: $(top_stages)/5_route
+$(top_stages)/6_final: $(top_stages)/5_eco
 	$(top_flow) do-finish
 	touch $@
 
@@ -148,9 +158,10 @@ $(top_routed)/$(TOP).gds: $(top_stages)/6_final $(head_gds) $(top_stages)/final.
 	cp $(top_results)/6_final.v $(@D)/$(TOP).v
 	mv $(@D)/filling.gds $@
 
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top eco-top final-top gds-top
 cts-top: $(top_stages)/4_cts
 route-top: $(top_stages)/5_route
+eco-top: $(top_stages)/5_eco
 final-top: $(top_stages)/6_final
 gds-top: $(top_routed)/$(TOP).gds
 
