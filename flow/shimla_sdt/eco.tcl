@@ -9,7 +9,7 @@
 # This stage takes one hold buffer out of each pixel input whose setup
 # slack at slow is under ECO_SETUP_BELOW and whose hold slack at fast is
 # over ECO_HOLD_ABOVE, both by the flow's own extraction of the routed
-# wires: the last buffer of the row, next to the input buffer. Decap and
+# wires: the hold buffer inside the row furthest from the port. Decap and
 # fill cells take the buffer's place, the nets
 # that changed are routed again, and the stage stops with an error if any
 # of those inputs ends with less hold than ECO_HOLD_FLOOR, or with less
@@ -41,7 +41,8 @@ proc eco_slack {pin side} {
   return $value
 }
 
-# The hold buffers in a row behind a port, nearest the port first.
+# The buffers in a row behind a port, nearest the port first: the input
+# buffer and the hold buffers, in either order, up to the partition's pin.
 proc eco_chain {port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
@@ -56,7 +57,7 @@ proc eco_chain {port} {
     }
     if {[llength $loads] != 1} { break }
     set inst [[lindex $loads 0] getInst]
-    if {![string match hold* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { break }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { break }
     lappend chain $inst
     set net [[$inst findITerm X] getNet]
   }
@@ -79,15 +80,19 @@ if {[llength $ports] != 72} {
 set chosen {}
 foreach port [lsort -dictionary $ports] {
   set chain [eco_chain $port]
-  utl::info FLW 969 "ECO: $port drives [llength $chain] hold buffers in a row"
-  if {[llength $chain] < 2} { continue }
-  # The first buffer's input pin carries the port's paths alone. The last
-  # buffer of the row goes, so that the port's own net stays.
+  # Only a hold buffer inside the row can go: the first keeps the port's own
+  # net, and the resizer keeps the last, which drives the partition's pin.
+  set holds {}
+  foreach inst [lrange $chain 1 end-1] {
+    if {[string match hold* [$inst getName]]} { lappend holds $inst }
+  }
+  utl::info FLW 969 "ECO: $port drives [llength $chain] buffers in a row, [llength $holds] hold buffers inside it"
+  if {$holds eq {}} { continue }
   set pin [[lindex $chain 0] getName]/A
   set setup [eco_slack $pin max]
   set hold [eco_slack $pin min]
   if {$setup < $setup_below && $hold > $hold_above} {
-    lappend chosen [list $port $setup $hold [[lindex $chain end] getName] $pin]
+    lappend chosen [list $port $setup $hold [[lindex $holds end] getName] $pin]
   }
 }
 utl::info FLW 970 "ECO: [llength $chosen] of [llength $ports] pixel inputs under $setup_below ns setup with over $hold_above ns hold"
