@@ -106,20 +106,22 @@ Each mode's constraints in the hand-off take the period as the sign-off
 does: ``shimla_sdt_<mode>.sdc`` at 115 MHz and ``shimla_sdt_g135_<mode>.sdc``
 at 135 MHz, and the same for the partition. The chip must pick one set per
 grade. At 135 MHz the pixel receiver has no more margin than at 115 MHz in
-its own 5.65 ns; inside the block, flat timing of the pixel inputs misses
-by 0.025 ns on the layouts of this release (Open items in the README), so
-the 135 MHz grade is not yet released.
+its own 5.65 ns, and inside the block the pixel inputs are what limits the
+grade: flat timing of the release 1.3 layouts leaves +0.035 ns at slow
+(``runs/speed_grade.rst``).
 
 Power on the workload at the typical corner, by the sign-off: the
-partition 20.88 mW at 115 MHz and 24.31 mW at 135 MHz. The chip's figure
-at each grade is in ``runs/speed_grade.rst``.
+partition 20.98 mW at 115 MHz and 24.43 mW at 135 MHz; the chip 86.84 mW
+and 100.97 mW.
 
 Changes since release 1.2: the deficit and density SRAMs take their clock
 about 0.4 to 0.5 ns before the registers on their outputs (useful skew by
 design in the partition's tree), those registers and the pixel input's
 registers sit beside their pins, the top's clock balance reads the
-registers' insertion from the partition's view, and hold at the top is
-repaired with buffers. The function, the outline, the pins and the taps
+registers' insertion from the partition's view, hold at the top is
+repaired with buffers, the partition's layout keeps 0.15 ns of margin on
+its pixel paths, and an ECO stage on the routed top takes one hold buffer
+out of each pixel input that is short of setup with hold to spare. The function, the outline, the pins and the taps
 are release 1.2's; every layer of both levels changes.
 
 Clocks and resets

@@ -229,21 +229,68 @@ read paths (S4).
      - same layout
      - +0.021 / +0.067
      - −0.025
+   * - g4 (bb588e1)
+     - the partition's layout gives its pixel paths 0.15 ns of margin:
+       flat timing counts them from the mean arrival of every register,
+       where each level counts from its own, and the partition's repair had
+       stopped where its own timing passed
+     - +0.141 / +0.058
+     - −0.001
+     - +0.001 (flow's extraction), −0.017 (sign-off's)
+   * - g5 (2b28b9e)
+     - a scripted ECO stage on the routed top (``flow/shimla_sdt/eco.tcl``)
+       takes one hold buffer out of each pixel input under 0.10 ns of setup
+       with over 0.12 ns of hold, by the flow's extraction: the top's hold
+       repair had put up to four ``sg13g2_buf_1`` in front of a pixel input,
+       each 0.10 ns at slow for 0.04 ns at fast
+     - same layout
+     - +0.054 / +0.049
+     - +0.035 (sign-off's), +0.065 (flow's)
 
-A fourth step was laid out after g3 and is not on main, since no whole
-sign-off run read it. Its cause: flat timing counts the pixel paths from
-the mean arrival of every register, where each level counts from its own,
-and the partition's repair stopped where its own timing passed. The
-partition's layout constraints (``flow/constraints/sdt_head/flow.sdc``)
-gave the pixel inputs and ``pix_ready`` 6.15 ns in place of the derived
-6.0 ns (``set_input_delay {*}$outside -max 6.15 $pixel_inputs`` and the
-same for the output), the sign-off modes unchanged. The partition and top
-were laid out again from f6bf7be with that change: the flow's own worst
-setup slack at 7.407 ns +0.06 ns, utilisation 51.95%, the view's insertion
-1.244 ns against the registers' 1.279 ns, and flat timing +0.001 ns setup
-at slow at 135 MHz (+1.289 ns at 115 MHz) and +0.085 ns hold at fast. The
-partition's and the top's own timing runs and the whole runs were not made
-on it.
+The fourth step changes the partition's layout constraints alone
+(``flow/constraints/sdt_head/flow.sdc``): the pixel inputs and
+``pix_ready`` get 6.15 ns in place of the derived 6.0 ns
+(``set_input_delay {*}$outside -max 6.15 $pixel_inputs`` and the same for
+the output), and the sign-off modes keep the derived budgets. The layouts
+of g4 are release 1.3's: a clean clone at bb588e1 with an empty
+``build/`` built both levels, and ``make check-layout-head`` read a
+utilisation of 51.95% and a mean insertion of 1.279 ns at the registers
+against 1.244 ns in the top's view. Flat timing on them: +0.001 ns setup at
+slow at 135 MHz (``u_head2/u_pixel_in.main_data[14]``, a pixel data input;
+the next endpoints are pixel inputs of heads 2 and 3 at up to +0.03 ns) and
++0.085 ns hold at fast, and +1.289 ns / +0.085 ns at 115 MHz. The margin is
+one of a few tens of picoseconds: the pixel port is what limits the grade.
+The top's whole run at 135 MHz on the g4 layouts failed its slack check by
+0.001 ns (``pix2_data[14]`` to ``u_head2/pix_data[14]``, behind four
+``sg13g2_buf_1`` hold buffers at the top, with +0.143 ns of hold at fast),
+and flat timing from the sign-off's own netlists and extraction, which
+``make flat-timing-top`` reads once a whole run of each level exists, read
+−0.017 ns on the same path. The run was stopped there.
+
+The fifth step is an ECO stage on the routed top, between routing and the
+final stage (``make eco-top``; ``flow/shimla_sdt/eco.tcl``, bounds in the
+top's ``config.mk``). It reads the router's last database, extracts it, and
+follows each of the 72 pixel inputs through its row of buffers (the input
+buffer and the hold buffers, in either order) to the partition's pin. A
+pixel input whose setup slack is under 0.10 ns and whose hold slack over
+0.12 ns, by the flow's extraction, loses the hold buffer furthest from the
+port inside its row (the resizer keeps the first, on the port's own net,
+and the last, on the partition's pin), decap and fill take its footprint,
+the changed nets are routed again, and the stage stops with an error if
+any of those inputs ends with under 0.07 ns of hold or no gain in setup.
+On the g4 top the flow's extraction read setup about 5 ps under and hold
+about 15 ps over the sign-off's on these paths. The stage took out 31 hold
+buffers (heads 2 and 3, the heads furthest from where the top's clock
+enters), with no routing violation: by the flow's extraction the 31 inputs
+went from −0.007 to +0.055 ns of setup to +0.087 to +0.163 ns, and their
+hold from +0.124 to +0.158 ns to +0.076 to +0.122 ns. The placement
+changed in those 31 cells and the 58 decap and fill cells alone. A first
+version, which walked only rows that began with a hold buffer, chose 13
+inputs; it was replaced before any sign-off run read it.
+The stage's own bound was seen to stop it: on the same g4 database with
+``ECO_HOLD_FLOOR=0.10`` it ended in an error, with 24 of the 31 inputs
+below that floor after the removal.
+
 
 At g1 the 115 MHz timing of the same layouts was +1.309 ns (partition,
 against +1.033 ns in release 1.2) and +1.270 ns (top); at g3 flat timing at
@@ -253,9 +300,11 @@ setup +1.283 ns at g2.
 Memory reads and inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SRAM paths of the g1 partition at the slow corner, from ``make
-timing-classes`` on its runs at both periods (clock arrival at the macro
-and mean arrival at the registers on its outputs, late edge, ns):
+SRAM paths of the g4 partition (release 1.3's layout) at the slow corner,
+from ``make timing-classes`` on its whole runs at both periods (clock
+arrival at the macro and mean arrival at the registers on its outputs, late
+edge, ns). The move is the change, from the starting record's table, of the
+registers' arrival less the macro's:
 
 .. list-table::
    :header-rows: 1
@@ -270,49 +319,55 @@ and mean arrival at the registers on its outputs, late edge, ns):
      - Data, 8.695 / 7.407
      - Hold at fast, address / enable / data
    * - deficit 0
-     - 1.002
-     - 1.422
-     - 0.456 earlier
-     - +1.470 / +0.182
-     - +3.618 / +2.330
-     - +3.308 / +2.020
-     - +4.282 / +2.994
-     - +0.303 / +0.372 / +0.223
+     - 1.003
+     - 1.424
+     - 0.385 earlier
+     - +1.459 / +0.171
+     - +3.926 / +2.638
+     - +3.625 / +2.337
+     - +3.923 / +2.635
+     - +0.357 / +0.429 / +0.280
    * - deficit 1
-     - 1.046
-     - 1.445
-     - 0.403 earlier
-     - +1.436 / +0.148
-     - +5.027 / +3.739
-     - +3.967 / +2.679
-     - +5.207 / +3.919
-     - +0.091 / +0.315 / +0.068
-   * - density
-     - 0.969
-     - 1.411
-     - 0.487 earlier
-     - +1.712 / +0.424
-     - +3.401 / +2.113
-     - +3.106 / +1.818
-     - +5.644 / +4.356
-     - +0.146 / +0.379 / +0.282
-   * - zone (no skew)
-     - 1.430
+     - 1.086
      - 1.441
+     - 0.351 earlier
+     - +1.429 / +0.141
+     - +5.355 / +4.067
+     - +4.039 / +2.751
+     - +4.841 / +3.553
+     - +0.104 / +0.229 / +0.076
+   * - density
+     - 0.970
+     - 1.420
+     - 0.405 earlier
+     - +1.687 / +0.399
+     - +4.249 / +2.961
+     - +3.584 / +2.296
+     - +4.355 / +3.067
+     - +0.102 / +0.257 / +0.306
+   * - zone (no skew)
+     - 1.471
+     - 1.447
      - none by design
-     - +2.313 / +1.025
-     - +3.507 / +2.219
-     - +2.439 / +1.151
-     - +2.765 / +1.477
-     - +0.084 / +0.151 / +0.057
+     - +2.366 / +1.078
+     - +2.971 / +1.683
+     - +2.488 / +1.200
+     - +3.449 / +2.161
+     - +0.107 / +0.103 / +0.058
 
-The read paths went from −0.208, −0.255 and 0.000 ns at 7.407 ns to
-+0.182, +0.148 and +0.424 ns. The density macro moved 0.487 ns, a little
-past the plan's 0.35 to 0.45 ns, since its leaf sits at the same depth as
-the deficit macros' and its output registers take the clock later. No
-macro input path was under the 1.74 ns of the starting record, and the
-tightest after the move is the density enable at +1.818 ns at 7.407 ns.
-Hold at fast on the macro inputs is at least +0.068 ns (deficit 1 data).
+The read paths went from −0.208, −0.255 and 0.000 ns at 7.407 ns in the
+starting record to +0.171, +0.141 and +0.399 ns; the deficit 1 read is the
+partition's worst path at 135 MHz. The moves lie inside the plan's 0.35 to
+0.45 ns. By the same definition the g1 partition's moves were 0.384, 0.395
+and 0.397 ns (reads +0.182, +0.148 and +0.424 ns); the figures of 0.456,
+0.403 and 0.487 ns that an earlier version of this record gave for g1 do
+not follow from the two tables and are replaced here. No macro input path
+was under the 1.74 ns of the starting record, and the tightest after the
+move is the deficit 0 enable at +2.337 ns at 7.407 ns. Hold at fast on the
+macro inputs is at least +0.058 ns (zone data) and, for the skewed macros,
++0.076 ns (deficit 1 data). The mbist mode gave the func mode's worst
+figures at both corners (+0.141 ns setup at slow, +0.058 ns hold at fast),
+so the BIST compares follow the func read paths (S4).
 
 Pixel port
 ~~~~~~~~~~
@@ -327,27 +382,57 @@ three gates, 0.339 ns setup, and 0.247 ns between the flat mean arrival at
 its late edge and the ready flop's early edge). Only two endpoints fail,
 both at slow; every other class passes flat.
 
+At g4 the top's worst pixel path was −0.001 ns (``pix2_data[14]``) and
+flat timing's −0.017 ns by the sign-off's extraction. At g5, after the ECO,
+the top's pixel inputs are at +0.054 ns or more at slow and flat timing's
+at +0.035 ns; the ECO's 31 inputs gained 0.09 to 0.11 ns each by the
+flow's extraction, and the worst are now inputs whose hold at fast was
+under the stage's 0.12 ns bound.
+
 Cells, area and utilisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The g1 partition: 24,961 cells synthesized (release 1.2: 24,758), cell
-area 666,509 um² (659,137), utilisation after the tree 52.09% of the core
-by ``make check-layout-head`` (51.74%), inside the 51.5% to 52.5% window
-(S3). The outline is release 1.2's.
+The g4 partition: 24,953 cells synthesized (release 1.2: 24,758; g1:
+24,961), cell area 663,557 um² (659,137; g1 666,509), utilisation after the
+tree 51.95% of the core by ``make check-layout-head`` (51.74%; g1 52.09%),
+inside the 51.5% to 52.5% window (S3). The outline is release 1.2's.
 
 Power
 ~~~~~
 
-Whole runs on the g1 partition: ``sdt_head`` SIGNOFF PASS (29 passed),
-power 20.879 mW against release 1.2's 20.76 (guard 21.8, aim 27.4);
-``sdt_head-g135`` SIGNOFF PASS (29 passed), 24.306 mW (aim 25.6).
+Whole runs with ``--record`` in the clean clone, on the g4 partition and
+the g5 top (commit 2b28b9e): ``sdt_head`` SIGNOFF PASS (29 passed), setup
++1.429 ns, hold +0.058 ns, power 20.981 mW against release 1.2's 20.76
+(guard 21.8, aim 27.4); ``sdt_head-g135`` SIGNOFF PASS (29 passed), setup
++0.141 ns, 24.425 mW (aim 25.6); ``shimla_sdt`` SIGNOFF PASS (30 passed),
+setup +1.342 ns, hold +0.049 ns, chip power 86.840 mW against release
+1.2's 85.95 (guard 90.2, aim 113), reading ``build/signoff/sdt_head``;
+``shimla_sdt-g135`` SIGNOFF PASS (30 passed), setup +0.054 ns at slow, hold
++0.049 ns at fast, chip power 100.974 mW (aim 106), reading
+``build/signoff/sdt_head-g135``. The top's worst hold is on ``pix0_data[3]``
+in the shift and capture modes, an input that the ECO left as it was. At
+g1 to g3 the partition's runs gave 20.879 and 24.306 mW and the top's
+86.505 and 100.58 mW.
 
-Whole run of the top at 115 MHz on the g3 layouts (commit f6bf7be):
-``shimla_sdt`` SIGNOFF PASS (30 passed), setup +1.309 ns, hold
-+0.067 ns, chip power 86.505 mW against release 1.2's 85.95 (guard 90.2,
-aim 113); it names the partition's run ``build/signoff/sdt_head``. The
-grade's top run, ``shimla_sdt-g135``, reads ``build/signoff/sdt_head-g135``
-(its log names that report for the partition's black box); it ended
-SIGNOFF PASS (30 passed), setup +0.021 ns at slow, hold +0.067 ns at fast,
-chip power 100.58 mW (aim 106). Flat timing at 135 MHz, the project's own
-check, still misses by 0.025 ns on these layouts (``signoff/pending``).
+Flat timing on the same layouts, from the sign-off's netlists and
+extraction: +1.323 ns setup and +0.058 ns hold at 115 MHz; +0.035 ns
+setup at slow (``u_head3/u_pixel_in.skid_data[3]``, behind
+``pix3_data[3]``, which kept its hold buffers: its hold was under the
+ECO's bound) and +0.058 ns hold at fast (the zone SRAM's data input in
+each partition) at 135 MHz. From the flow's results the same run read
++0.065 ns at 135 MHz.
+
+The project's checks on these layouts: ``make check-layout-head``,
+``check-layout-top``, ``check-floorplan-top`` and their bad cases,
+``check-masks-bad``, ``check-flat-timing-bad``, and ``check-dft``,
+``check-dft-bad``, ``check-bist-sdf`` (at both periods) and
+``check-bist-sdf-bad`` on the routed netlists all passed.
+``make check-masks-release`` against release 1.2's top GDS (rebuilt from
+d1e7493 in a clone of its own with ``make final-sdt_head views-sdt_head
+gds-top``, SHA-256 beginning ``037fe3e648f8473c``) failed: 26 layers
+differ, among them every base layer and Metal1 to TopMetal1 with their
+vias, and 20 are equal, among them TopVia2, TopMetal2 and
+TopMetal2.filler (the top's supply grid and taps, which follow the
+unchanged outline and floorplan) and the pin, text, resistor-marker,
+boundary and SRAM marker layers. The comparison stopped each layer at its
+first differing tile of 200 um.

@@ -21,41 +21,69 @@ pin on the east edge. The top stacks four copies in one column
 
 ## Status
 
-Main holds the work of **release 1.3**, a 135 MHz speed grade of both
-levels on one layout (`runs/speed_grade.rst`, and the plan's section
-"Speed grade 135 MHz, release 1.3"). It is not released: release 1.2's
-tag stays the last release. On the layouts that main builds at commit
-f6bf7be (each from a clean `build/` on this machine), the whole sign-off
-runs with `--record` gave:
+Main holds **release 1.3**, a 135 MHz speed grade of both levels on one
+layout and one GDS (`runs/speed_grade.rst`, and the plan's section "Speed
+grade 135 MHz, release 1.3"), signed off at 115 MHz and at 135 MHz. In a
+clean clone with the locked limits beside it and an empty `build/`, every
+step of `make signoff SIGNOFF_FLAGS=--record` ran on the layouts of commit
+2b28b9e (the partition's whole runs at bb588e1, whose partition is the
+same; the whole runs two at a time, each grade's top after its partition)
+and gave:
 
 | Configuration | Verdict | Setup, slow | Hold, fast | Power |
 | --- | --- | --- | --- | --- |
-| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.309 ns | +0.057 ns | 20.88 mW (guard 21.8, aim 27.4) |
-| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.021 ns | +0.057 ns | 24.31 mW (aim 25.6) |
-| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.309 ns | +0.067 ns | 86.51 mW (guard 90.2, aim 113) |
-| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.021 ns | +0.067 ns | 100.58 mW (aim 106) |
+| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.429 ns | +0.058 ns | 20.98 mW (guard 21.8, aim 27.4) |
+| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.141 ns | +0.058 ns | 24.43 mW (aim 25.6) |
+| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.342 ns | +0.049 ns | 86.84 mW (guard 90.2, aim 113) |
+| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.054 ns | +0.049 ns | 100.97 mW (aim 106) |
 
-Flat timing (`make flat-timing-top`) on the same layouts: +1.263 ns setup
-and +0.082 ns hold at 115 MHz; at 135 MHz −0.025 ns setup at slow on two
-pixel paths (pix2_valid and pix3_valid to the ready flop) and +0.082 ns
-hold at fast. The partition's utilisation is 52.09%
-(`make check-layout-head`, window 51.5% to 52.5%).
+Flat timing (`make flat-timing-top`, from the sign-off's netlists and
+extraction): +1.323 ns setup and +0.058 ns hold at 115 MHz;
+at 135 MHz +0.035 ns setup at slow (pixel inputs of heads 3 and 2 that the
+ECO left) and +0.058 ns hold at fast (the zone SRAM's data input inside
+each partition). The top's worst hold, +0.049 ns, is on `pix0_data[3]` in
+the shift and capture modes, an input that the ECO did not touch. The partition's utilisation is 51.95%
+(`make check-layout-head`, window 51.5% to 52.5%). The release bars
+(`signoff run --release`, as `make release` runs them) on the same layouts:
+SIGNOFF PASS for `sdt_head` and `sdt_head-g135` (30 passed each); the top's
+two release runs had not ended when this was written (Open on main).
+Against release 1.2's top GDS (rebuilt from d1e7493 in a clone of its own,
+SHA-256 beginning `037fe3e648f8473c`), `make check-masks-release` fails:
+every base layer and Metal1 to TopMetal1 with their vias differ, and
+TopVia2 and TopMetal2 (the top's supply grid and taps, which follow the
+unchanged outline and floorplan) are equal, with the pin, text and marker
+layers.
+
+The grade was closed at its causes: the deficit and density SRAMs take
+their clock 0.35 to 0.41 ns before the registers on their outputs (useful
+skew in the partition's tree), those registers and the pixel registers sit
+beside their pins, the top balances its tree on the registers' insertion
+in the partition's view, hold at the top is repaired with buffers, the
+partition's layout keeps 0.15 ns of margin on its pixel paths, and a
+scripted ECO stage on the routed top takes one hold buffer out of each of
+31 pixel inputs that were short of setup with hold to spare.
 
 Open on main for release 1.3:
 
-- Flat timing at 135 MHz misses by 0.025 ns (best flat period 7.432 ns,
-  134.6 MHz), listed in `signoff/pending` as the project's own row. A
-  partition layout whose flow gives the pixel paths 0.15 ns of margin
-  (input and `pix_ready` budgets of 6.15 ns in the layout constraints
-  alone) gave flat +0.001 ns; it is not on main, since no whole sign-off
-  run has read it.
-- `make signoff` and `make release` were not run end to end on these
-  layouts in a clean clone: the four whole runs above ran one by one in
-  the working tree, and the project's scan, four-state, BIST with routed
-  delays, mask comparison against release 1.2, layout reports and hand-off
-  set were not run on them. No tag for 1.3.
-- New pictures of both levels are from these layouts where committed
-  beside this README; the mask comparison against release 1.2 is not made.
+- `make check-masks-release` fails as above: release 1.3 is a new mask set
+  on every layer but TopVia2 and TopMetal2, which equal release 1.2's. The
+  plan calls the release all-layer; those two masks could be reused.
+- The 135 MHz grade's margin is small at the pixel port: +0.054 ns at the
+  top and +0.035 ns flat at slow. The flow's extraction reads these paths
+  about 5 ps better in setup than the sign-off's, and flat timing read
+  from the flow's results (+0.065 ns) is 0.03 ns more than from the
+  sign-off's.
+- `make flat-timing-top` takes the sign-off's netlists and parasitics
+  whenever a whole run of each level stands in `build/signoff`, even one
+  of an older layout; a stopped run of the g4 top was read that way once
+  (`runs/speed_grade.rst`). Remove stale runs before it.
+- The top's release runs (`shimla_sdt`, `shimla_sdt-g135`) had not ended
+  when this README was written; their whole runs with the same checks
+  ended SIGNOFF PASS. No tag for 1.3 until they have.
+- The layout reports and the hand-off set (`make reports`, `make handoff`)
+  were running on these layouts when this README was written.
+- Release 1.2's power-plan rows stay in `signoff/pending` (the partition's
+  clock-gate power and gate depth).
 
 The rest of this section describes release 1.2.
 
@@ -113,35 +141,43 @@ README and `runs/`:
 | 1.0, revision 1 | `v1.0` (e32a4e7) | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--record && make release` |
 | 1.1, revision 2 (metal-only ECO of the 1.0 top) | `v1.1` (6125640) | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--record && make release`; `make gds-eco` alone builds the ECO's GDS |
 | 1.2, revision 3 (all layers, power and area recovered) | `v1.2` (d1e7493) | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--record && make release` |
+| 1.3, revision 3 on new layouts of both levels, with the 135 MHz grade | `v1.3` | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--record && make release` |
+
+Figures of release 1.3's runs above. The clock-gating and baseline-power rows
+are release 1.2's `make baseline` on the same RTL, not run again on these
+layouts; the bench, coverage and mutant rows read the same in release 1.3's
+whole runs.
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.033 ns | +0.964 ns | whole runs, slack |
-| Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met, shift +1.743 ns | met, shift +3.676 ns | whole runs, slack |
-| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.032 ns | hold +0.066 ns | whole runs, sdc and slack |
-| Flat timing, both levels, every mode, slow and fast | at least 0 | | +0.906 / +0.066 ns | `make flat-timing-top` |
+| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.429 ns | +1.342 ns | whole runs, slack |
+| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.141 ns | +0.054 ns | grade's whole runs, slack |
+| Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met, shift +2.047 ns | met, shift +3.089 ns | whole runs, slack |
+| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.058 ns | hold +0.049 ns | whole runs of both grades, sdc and slack |
+| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.323 / +0.058 ns; 135 MHz +0.035 / +0.058 ns | `make flat-timing-top` |
 | Modes | func, shift, capture, mbist | all four timed | all four timed | whole runs, corners |
 | Scan chains | full scan, at most 400 flops | 18 chains of 361 or 362 | 76 chains, at most 362 | `make check-dft` |
 | Clock gating | | 564 gates, 4,905 of 6,573 bits | 61 gates, 392 of 638 own bits | `make baseline` |
 | Port budgets | pixels 5.65 ns, events 3.9 ns, AHB-Lite 5.0 ns | derived budgets met | derived budgets met | whole runs, sdc; `make reports` |
 | Edges | pixels west, events and AHB-Lite east, test south | pixels west, the rest east | as specified | `make check-floorplan-top` |
-| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 51.74% | | `make check-layout-head`; whole run, utilisation |
+| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 51.95% | | `make check-layout-head`; whole run, utilisation |
 | Channels between partitions | at most 30 um | | 18.9 um | `make check-floorplan-top` |
 | Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | as specified | whole runs, routing |
-| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.022% | 0.17% (VDD), 0.09% (VSS) | whole runs, ir |
+| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.020% (0.023% at 135 MHz) | 0.17% (0.19% at 135 MHz) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
 | Metal and active fill | within the deck's density windows | clean | clean | whole runs, drc |
-| Decap in every row gap | every gap | 0 of 11,405 gaps without | 0 of 3,821 gaps without | `make check-layout-head`, `make check-layout-top` |
-| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.16%, farthest flop 131.5 um | 9 groups, 0.98%, farthest flop 135.3 um of 629 | same |
+| Decap in every row gap | every gap | 0 of 11,388 gaps without | 0 of 3,758 gaps without | `make check-layout-head`, `make check-layout-top` |
+| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.15%, farthest flop 132.1 um | 9 groups, 0.94%, farthest flop 139.9 um of 629 | same |
 | DRC and LVS | clean | clean | clean | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
 | Bench runs, coverage | all pass; 90% lines and branches | pass; 99.6% and 99.5% | 17 of 17 pass; coverage pass | whole runs |
 | Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | 27 of 30 (90%), 15 of 20 | whole runs, mutants |
-| Cells, synthesized | estimate 16,000 and 13,000 | 24,758 | 2,229 (own) | whole runs, size |
-| Power, workload, typical corner (aim of release 1.2) | | 20.76 mW (at most 27.4) | 85.95 mW (at most 113) | whole runs, power and goals |
+| Cells, synthesized | estimate 16,000 and 13,000 | 24,953 | 2,242 (own) | whole runs, size |
+| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 20.98 mW (at most 27.4; 21.8) | 86.84 mW (at most 113; 90.2) | whole runs, power and goals |
+| Power, workload, typical corner, 135 MHz (aim) | | 24.43 mW (at most 25.6) | 100.97 mW (at most 106) | grade's whole runs, power and goals |
 | Power by `make baseline`, typical (aim) | | 16.53 mW (at most 19.7) | 68.47 mW (at most 81.5) | `make baseline` |
-| Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast; IDCODE 0x305D_7001 | `make check-bist-netlist`, `make check-bist-sdf` |
+| Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast, at 115 and 135 MHz; IDCODE 0x305D_7001 | `make check-bist-netlist`, `make check-bist-sdf` |
 
 
 Known weaknesses:
@@ -236,6 +272,7 @@ the step each one runs. `build/` holds every result.
 | `make eq-sdt_head` | equivalence of the synthesized partition with the RTL |
 | `make ci` | everything CI runs |
 | `make final-sdt_head`, `make views-sdt_head`, `make gds-top` | each level to its filled GDS, and the partition's views |
+| `make eco-top` | the top's ECO stage on its routed database (one hold buffer out of each pixel input short of setup at 135 MHz), which `make gds-top` runs before the final stage |
 | `make check-layout-top`, `make check-layout-head`, `make flat-timing-top`, `make check-dft` | the layout checks (outline and utilization, decap, spares, skew and insertion), flat timing, and the scan, four-state and BIST simulations |
 | `make check-bist-sdf` | the BIST and TAP bench on the final netlists with the routed delays, slow and fast |
 | `make reports` | timing of every mode at slow and fast, power by group and static IR drop with a drop map, both levels, into `build/reports` |
