@@ -436,3 +436,33 @@ TopMetal2.filler (the top's supply grid and taps, which follow the
 unchanged outline and floorplan) and the pin, text, resistor-marker,
 boundary and SRAM marker layers. The comparison stopped each layer at its
 first differing tile of 200 um.
+
+Excerpts of the runs
+~~~~~~~~~~~~~~~~~~~~
+
+The verdict lines of the whole runs and of the partition's release runs, in
+the clean clone (logs are not kept)::
+
+    SIGNOFF PASS sdt_head: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sdt_head-g135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS shimla_sdt: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS shimla_sdt-g135: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS sdt_head: 30 passed; not applicable: frozen, rebuilt, levels, faults    (--release)
+    SIGNOFF PASS sdt_head-g135: 30 passed; not applicable: frozen, rebuilt, levels, faults    (--release)
+
+The slack check of the grade's top run on the g4 layouts, before the ECO::
+
+    FAIL  slack        87 of 90 items passed, 172 s
+            fail setup/func/slow_1p08V_125C: -0.001341 ns (at least 0), pix2_data[14] to u_head2/pix_data[14]; 1 of 1845 endpoints miss, by 0.001341 ns in all
+
+The ECO stage's log on the g4 top, first and last of its 31 inputs::
+
+    [INFO FLW-0970] ECO: 31 of 72 pixel inputs under 0.10 ns setup with over 0.12 ns hold
+    [INFO FLW-0972] ECO: pix2_data[0] setup 0.0302 -> 0.1375 ns, hold 0.1416 -> 0.0954 ns
+    [INFO FLW-0972] ECO: pix3_valid setup 0.0342 -> 0.1394 ns, hold 0.1400 -> 0.0978 ns
+
+Flat timing at 135 MHz after the ECO (``make flat-timing-top``, sign-off's
+netlists and extraction)::
+
+    g135   func_slow                    worst slack max 0.035 tns max 0.000 worst slack min 0.191 tns min 0.000
+    g135   func_fast                    worst slack max 0.888 tns max 0.000 worst slack min 0.058 tns min 0.000

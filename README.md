@@ -52,7 +52,10 @@ SHA-256 beginning `037fe3e648f8473c`), `make check-masks-release` fails:
 every base layer and Metal1 to TopMetal1 with their vias differ, and
 TopVia2 and TopMetal2 (the top's supply grid and taps, which follow the
 unchanged outline and floorplan) are equal, with the pin, text and marker
-layers.
+layers. The layout reports and the hand-off set of both levels (`make
+reports`, `make check-reports-bad`, `make handoff`, `make handoff-bad`)
+ran on these layouts in that clone and passed; the hand-off holds both
+grades' mode constraints.
 
 The grade was closed at its causes: the deficit and density SRAMs take
 their clock 0.35 to 0.41 ns before the registers on their outputs (useful
@@ -80,14 +83,12 @@ Open on main for release 1.3:
 - The top's release runs (`shimla_sdt`, `shimla_sdt-g135`) had not ended
   when this README was written; their whole runs with the same checks
   ended SIGNOFF PASS. No tag for 1.3 until they have.
-- The layout reports and the hand-off set (`make reports`, `make handoff`)
-  were running on these layouts when this README was written.
 - Release 1.2's power-plan rows stay in `signoff/pending` (the partition's
   clock-gate power and gate depth).
 
 The rest of this section describes release 1.2.
 
-Main holds **release 1.2**, revision 3 on every layer with the power and
+**Release 1.2** is revision 3 on every layer with the power and
 area recovered (`doc/plan.rst`, Release 1.2): clock gating at its cause in
 the flow's constraints (`runs/clock_gating.rst`), the residual window's
 ring store (`runs/window_ring.rst`), a designed clock tree in the partition
