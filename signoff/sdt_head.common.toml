@@ -85,3 +85,9 @@ top = "sdt_head_tb"
 files = ["tb/sdt_head_tb.sv"]
 plusargs = ["+test=drain"]
 
+# Runs of comb peaks inside the supported range, and zone tables outside it.
+[[extra_bench]]
+top = "sdt_head_zone_tb"
+files = ["tb/sdt_model_pkg.sv", "tb/sdt_head_zone_tb.sv"]
+plusargs = ["+test=peak_run", "+test=off_range_left", "+test=off_range_reverse", "+test=off_range_ahead", "+test=off_range_drift"]
+

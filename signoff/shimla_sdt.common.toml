@@ -158,3 +158,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after the floorplan, so the RTL ties their outputs low and reads no scan_in there"
+
+# BENCHES
+# BIST status read through the TAP and over AHB-Lite from about the end of the March sequence on.
+[[extra_bench]]
+top = "shimla_sdt_bist_tb"
+files = ["tb/shimla_sdt_bist_tb.sv"]
+plusargs = ["+test=bist_done"]
