@@ -36,6 +36,7 @@
     "top": "shimla_sdt_tb",
     "files": [
       "rtl/sdt_rev_pkg.sv",
+      "rtl/sdt_sync_clear.sv",
       "rtl/sdt_ahb_port.sv",
       "rtl/sdt_host_fanout.sv",
       "rtl/sdt_event_merge.sv",

@@ -5,6 +5,7 @@
     "rtl/sdt_coef_pkg.sv",
     "rtl/sdt_rev_pkg.sv",
     "rtl/sdt_sync.sv",
+    "rtl/sdt_sync_clear.sv",
     "rtl/sdt_reset_sync.sv",
     "rtl/sdt_clock_gate.sv",
     "rtl/sdt_sram_1p.sv",

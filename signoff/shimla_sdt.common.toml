@@ -107,7 +107,13 @@ reason = "scan data moves only in shift mode; with scan_en low each chain's firs
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and clears only the core's reset synchronizer on clk and the first stage of the AHB-Lite port's core-state synchronizer on hclk. The port's state machine reads the second stage, which only the hclk reset sets"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn", "trst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own clock"
 
@@ -124,8 +130,14 @@ reason = "AHB request level from hclk into the core's request synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_port.acknowledge", "u_ahb_port.busy", "u_clk_reset.stage2"]
-reason = "acknowledge, busy and the core's reset state, from clk into synchronizers on hclk"
+from = ["u_ahb_port.acknowledge", "u_ahb_port.busy"]
+reason = "acknowledge and busy levels from clk into synchronizers on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.stage2"]
+to = ["u_ahb_port.u_core_ready_sync.stage1"]
+reason = "the core's reset state from clk into the AHB-Lite port's two-stage synchronizer on hclk. rst_n also clears the first stage at once to catch a short core reset, and the port's state machine reads only the second stage"
 
 [[crossing]]
 scheme = "qualified"
