@@ -108,6 +108,30 @@ early-$(1): $(EARLY_INPUT_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
+# SRAM PORTS AND THE CORE RESET
+# No register that reaches an SRAM input through logic may take an
+# asynchronous clear, so the synthesized netlists are checked for it. The
+# top's check reads the partition's netlist for the partition pins that reach
+# its SRAMs through logic. The check must fail on the partition's netlist
+# with one write-back register cleared by the reset synchronizer.
+SRAM_RESET_LIBS = --liberty $(dft_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,1P_512x32 1P_64x64 2P_512x32 1P_256x48,--liberty $(dft_kit)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: check-sram-reset check-sram-reset-sdt_head check-sram-reset-shimla_sdt check-sram-reset-bad
+check-sram-reset: check-sram-reset-sdt_head check-sram-reset-shimla_sdt
+
+check-sram-reset-sdt_head: build/sdt_head/synth/sdt_head.v
+	python3 scripts/check_sram_reset.py $< $(SRAM_RESET_LIBS)
+
+check-sram-reset-shimla_sdt: build/shimla_sdt/synth/shimla_sdt.v build/sdt_head/synth/sdt_head.v
+	python3 scripts/check_sram_reset.py $< --partition build/sdt_head/synth/sdt_head.v $(SRAM_RESET_LIBS)
+
+check-sram-reset-bad: build/sdt_head/synth/sdt_head.v
+	@mkdir -p build/sram_reset
+	sed -f tests/cases/sram_reset_valid4_async.sed $< > build/sram_reset/bad.v
+	! python3 scripts/check_sram_reset.py build/sram_reset/bad.v $(SRAM_RESET_LIBS) > build/sram_reset/bad.log
+	grep -q "^FAIL: u_deficit_integrator.valid4 " build/sram_reset/bad.log
+
 # MASKS
 # Two GDS files of the top compared layer by layer: make check-masks
 # MASKS_BASE=old.gds MASKS_NEW=new.gds MASKS_EXPECTED=Metal1,Via1 passes only
@@ -195,7 +219,7 @@ build/sim/head_files.f: FORCE
 # from RTL freeze on.
 CHECK_GROUPS_CI = lock,design,bench,mutants,coverage
 CI_LANES = check-shimla_sdt \
-	check-sdt_head+def-sdt_head+check-floorplan-sdt_head+check-floorplan-bad+eq-sdt_head-placed+check-scan-sdt_head+check-scan-bad+check-xprop-sdt_head-synth+check-xprop-sdt_head-placed+early-sdt_head+early-shimla_sdt \
+	check-sdt_head+def-sdt_head+check-sram-reset-sdt_head+check-sram-reset-bad+check-floorplan-sdt_head+check-floorplan-bad+eq-sdt_head-placed+check-scan-sdt_head+check-scan-bad+check-xprop-sdt_head-synth+check-xprop-sdt_head-placed+early-sdt_head+early-shimla_sdt \
 	check-xprop-sdt_head-rtl+check-xprop-shimla_sdt-rtl+check-xprop-bad+check-bist-rtl
 
 ci:
@@ -216,7 +240,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final-sdt_head views-sdt_head gds-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head check-layout-head-bad
-	$(MAKE) check-masks-bad
+	$(MAKE) check-masks-bad check-sram-reset check-sram-reset-bad
 	$(MAKE) flat-timing-top check-flat-timing-bad
 	$(MAKE) check-dft check-dft-bad check-bist-sdf check-bist-sdf-bad $(ROUTED_DFT)
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head $(SIGNOFF_FLAGS)

@@ -7,6 +7,7 @@
     "rtl/sdt_sync.sv",
     "rtl/sdt_sync_clear.sv",
     "rtl/sdt_reset_sync.sv",
+    "rtl/sdt_reset_clocked.sv",
     "rtl/sdt_clock_gate.sv",
     "rtl/sdt_sram_1p.sv",
     "rtl/sdt_sram_2p.sv",
