@@ -132,6 +132,25 @@ check-sram-reset-bad: build/sdt_head/synth/sdt_head.v
 	! python3 scripts/check_sram_reset.py build/sram_reset/bad.v $(SRAM_RESET_LIBS) > build/sram_reset/bad.log
 	grep -q "^FAIL: u_deficit_integrator.valid4 " build/sram_reset/bad.log
 
+# THE CORE RESET INTO HCLK
+# The raw rst_n may clear only the core's reset synchronizer and the first
+# stage of the AHB-Lite port's core-state synchronizer, so that the port's
+# state machine sees the core's reset only at hclk edges. The sign-off's
+# crossings check takes a synchronizer whose every stage rst_n clears as a
+# reset chain, so this check stands in for that case. It must fail on the
+# top's netlist with the second stage cleared by rst_n.
+RAW_RESET_ALLOWED = --port rst_n --allow 'u_clk_reset.stage*' --allow u_ahb_port.u_core_ready_sync.stage1
+
+.PHONY: check-raw-reset check-raw-reset-bad
+check-raw-reset: build/shimla_sdt/synth/shimla_sdt.v build/sdt_head/synth/sdt_head.v
+	python3 scripts/check_raw_reset.py $< --partition build/sdt_head/synth/sdt_head.v $(SRAM_RESET_LIBS) $(RAW_RESET_ALLOWED)
+
+check-raw-reset-bad: build/shimla_sdt/synth/shimla_sdt.v build/sdt_head/synth/sdt_head.v
+	@mkdir -p build/raw_reset
+	sed -f tests/cases/raw_reset_core_ready_stage2.sed $< > build/raw_reset/bad.v
+	! python3 scripts/check_raw_reset.py build/raw_reset/bad.v --partition build/sdt_head/synth/sdt_head.v $(SRAM_RESET_LIBS) $(RAW_RESET_ALLOWED) > build/raw_reset/bad.log
+	grep -q "^FAIL: rst_n clears u_ahb_port.u_core_ready_sync.stage2," build/raw_reset/bad.log
+
 # MASKS
 # Two GDS files of the top compared layer by layer: make check-masks
 # MASKS_BASE=old.gds MASKS_NEW=new.gds MASKS_EXPECTED=Metal1,Via1 passes only
@@ -240,7 +259,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final-sdt_head views-sdt_head gds-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad check-layout-top check-layout-top-bad check-layout-head check-layout-head-bad
-	$(MAKE) check-masks-bad check-sram-reset check-sram-reset-bad
+	$(MAKE) check-masks-bad check-sram-reset check-sram-reset-bad check-raw-reset check-raw-reset-bad
 	$(MAKE) flat-timing-top check-flat-timing-bad
 	$(MAKE) check-dft check-dft-bad check-bist-sdf check-bist-sdf-bad $(ROUTED_DFT)
 	signoff run signoff/sdt_head.toml --out build/signoff/sdt_head $(SIGNOFF_FLAGS)
