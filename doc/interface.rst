@@ -62,8 +62,15 @@ Reset of one domain alone
        BIST controller. ``pix*_ready`` and ``evt_valid`` are 0 from the
        assertion until the release. Events waiting in a head FIFO or the
        queue are lost. An AHB transfer in flight, and every transfer that
-       starts while the core is in reset, ends with ERROR.
-     - SRAM contents. After the release, the first processed line of each
+       starts while the core is in reset, ends with ERROR. A transfer is in
+       flight from its address phase to its response. The port answers ERROR
+       to a transfer in flight within five ``hclk`` cycles of ``rst_n``
+       falling, and every transfer gets ERROR until the port has seen the
+       core's release, two ``clk`` edges and then two ``hclk`` edges after
+       ``rst_n`` rises. A BIST start requested through the TAP while
+       ``rst_n`` is low is taken once the core has left reset.
+     - SRAM contents. A head memory write that ``rst_n`` cuts leaves its word
+       old or new. After the release, the first processed line of each
        head reads every hysteresis bit as clear, so that a nozzle whose event
        was lost raises it again.
    * - ``hresetn``
@@ -346,7 +353,8 @@ Word offsets from the head's base. Unlisted offsets below 0x080 and the words
      - ``[19:0]``
      - R
      - 0
-     - processed lines whose last write-back has landed
+     - processed lines whose last write-back has landed; inside the supported
+       range a processed line is counted within 80 cycles of its last beat
    * - 0x09
      - EVENT_COUNT
      - ``[31:0]``
@@ -406,8 +414,8 @@ it sets RUN. Nothing clears them at reset.
 Detection arithmetic
 --------------------
 
-Every step below is exact. The reference model and the RTL must give the same
-bits.
+For every line inside the supported range, every step below is exact. The
+reference model and the RTL must give the same bits.
 
 Residuals
 ~~~~~~~~~
@@ -468,7 +476,12 @@ zone z from this line on, including this line.
 
 The supported range is a scale between 0.96875 and 1.03125 pixel per nozzle
 with every nozzle within 8 pixels of n · s for one such scale s. Inside it
-the head meets the line period and never lowers ``pix_ready``. With TAPS 2,
+the head meets the line period and never lowers ``pix_ready``. A line is
+inside the range when the zone states at its start and after its own updates
+all are. Outside it ``pix_ready`` may fall and the resampled values need not
+follow Resampling, but every line is taken whole. The tracker's own rules can
+take a zone out of the range, for example a peak inside the capture window of
+a zone whose mark is missing. With TAPS 2,
 CAPTURE_WINDOW above 224 is outside the supported range, because a mark that
 far from its expected place leaves too few cycles before the zone's first
 nozzle.
@@ -485,6 +498,7 @@ with r(x) = 0 for x < 0 or x > 2047, and
 
     v(n) = clamp((y + 64) >>> 7, −256, 255).
 
+The delivered build has TAPS 2.
 C is the generated coefficient table in ``sdt_coef_pkg``: signed 9-bit
 coefficients with 128 for 1.0, each phase summing to 128. With TAPS 2 the
 kernel is linear interpolation, otherwise Lanczos with a = TAPS/2. Each
@@ -532,7 +546,9 @@ A head's event is 46 bits:
 A head processes nozzles in ascending order, two a cycle. Its event FIFO holds
 32 events and takes two a cycle. An event is accepted when an entry is free
 at the start of its cycle; an event leaving in the same cycle frees no entry
-for it. When both nozzles of a pair raise events and only one entry is free,
+for it. An event that the FIFO accepts in cycle t can leave it in cycle t + 3
+at the earliest, if the merge serves that head then. When both nozzles of a
+pair raise events and only one entry is free,
 the lower nozzle's is accepted and the other dropped.
 A head's events leave in the order they were raised.
 
@@ -622,8 +638,9 @@ Address map (byte addresses):
    * - 0x0000
      - CHIP_ID, read only, 0x5344_5401
    * - 0x0004
-     - GLOBAL_STATUS, read only: ``[3:0]`` heads drained, ``[4]`` queue empty,
-       ``[5]`` BIST busy, ``[6]`` BIST done, ``[7]`` BIST pass, ``[8]`` BIST
+     - GLOBAL_STATUS, read only: ``[3:0]`` heads drained, ``[4]`` queue
+       empty: no event in the merge's input register, the queue SRAM or the
+       output register, ``[5]`` BIST busy, ``[6]`` BIST done, ``[7]`` BIST pass, ``[8]`` BIST
        refused, ``[24:16]`` queue level, the events held in the queue SRAM (0 to 256;
        the merge's input and output registers are not counted)
    * - 0x0008
@@ -648,14 +665,16 @@ background in any bit. Memories are numbered 4H + {0 density, 1 zone,
 memory holding zeros, so the host reloads the tables afterwards.
 
 BIST starts only when every head is drained, the queue (with the merge's
-input and output registers) is empty and no host request is pending.
+input and output registers) is empty and no request to a head is pending in
+the host fan-out (global registers do not count).
 Otherwise the start is refused and reported. A start request while BIST is
 busy is ignored. While BIST is busy, or in the cycle in which it starts, the
 host fan-out answers ERROR itself to memory accesses, configuration register
 writes and RUN = 1 writes of every head.
 
 Status: an accepted start clears done, pass, refused and the fail bits and
-sets busy; the end of the March sequence sets done and the result. A refused
+sets busy; the end of the run clears busy and sets done and the result in the
+same cycle. A refused
 request sets refused. Pass and the fail bits read 0 unless done is 1. A
 ``rst_n`` in mid-run stops BIST and clears its status.
 
@@ -682,7 +701,7 @@ loads 0b0001. Test-Logic-Reset selects IDCODE.
      - 32 bits, 0x105D_7001
    * - 0b1000
      - MBIST_CTRL
-     - 1 bit; Update-DR with 1 requests a BIST start
+     - 1 bit, captures 0; Update-DR with 1 requests a BIST start
    * - 0b1001
      - MBIST_STATUS
      - 21 bits captured in Capture-DR: ``[0]`` busy, ``[1]`` done,
@@ -695,7 +714,8 @@ loads 0b0001. Test-Logic-Reset selects IDCODE.
 
 With EXTEST or SAMPLE/PRELOAD selected, ``bsr_select`` is 1, and
 ``bsr_capture``, ``bsr_shift`` and ``bsr_update`` are 1 while the controller is
-in Capture-DR, Shift-DR and Update-DR. ``tdo`` then returns ``bsr_tdo``.
+in Capture-DR, Shift-DR and Update-DR, and 0 whenever ``bsr_select`` is 0.
+``tdo`` then returns ``bsr_tdo``.
 
 Test
 ----
