@@ -10,7 +10,7 @@ include $(wildcard tools/*.mk)
 design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 constraint_files = flow/constraints/common/margins.sdc flow/constraints/common/core_period.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
 
-.PHONY: all ci signoff sim sim-sdt_head first-synthesis FORCE
+.PHONY: all ci signoff sim sim-sdt_head sim-zone sim-bist first-synthesis FORCE
 all: $(foreach level,$(LEVELS),synth-$(level))
 FORCE:
 
@@ -227,6 +227,28 @@ sim-sdt_head: build/sim/head_files.f
 build/sim/head_files.f: FORCE
 	@mkdir -p build/sim
 	@python3 scripts/bench_files.py designs/sdt_head.json tb/sdt_head_tb.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# BENCHES BESIDE THE LOCKED ONES
+# Runs of comb peaks and zone tables outside the supported range, on one
+# partition, and BIST status at the end of a run, on the top.
+ZONE_ARGS ?= +test=peak_run
+sim-zone: build/sim/zone_files.f
+	$(call simulate,build/sim/zone_files.f,sdt_head_zone_tb,$(ZONE_ARGS)) | tee build/sim/zone_run.log
+	@tail -n 1 build/sim/zone_run.log | grep -q "^BENCH PASS"
+
+build/sim/zone_files.f: FORCE
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/sdt_head.json tb/sdt_model_pkg.sv tb/sdt_head_zone_tb.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+sim-bist: build/sim/bist_files.f
+	$(call simulate,build/sim/bist_files.f,shimla_sdt_bist_tb,+test=bist_done) | tee build/sim/bist_run.log
+	@tail -n 1 build/sim/bist_run.log | grep -q "^BENCH PASS"
+
+build/sim/bist_files.f: FORCE
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/shimla_sdt.json tb/shimla_sdt_bist_tb.sv > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # CONTINUOUS INTEGRATION

@@ -8,7 +8,8 @@ revision 2 change request (a metal-only ECO of the top), made before its
 mapping onto the spares; they are in the second table. B1 to B3, in the
 third table, were found in the bench before it was frozen for the power and
 area release, and P1 to P7, in the fourth, in a review of that release's
-plan. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
+plan. S1 to S5, in the fifth, were found in a review of the 135 MHz grade's
+plan, and F1 to F5, in the sixth, in release 1.3's RTL. Every fix below is in the plan (Shimla-SDT plan) and, where it shows
 at the ports, in the interface specification (Shimla-SDT interface). No
 requirement was eased.
 
@@ -513,3 +514,66 @@ and RTL for figures.
        alone; the macro input paths at risk listed before the tree changed.
      - the SRAM read and input paths before and after, at slow and fast
        (``runs/speed_grade.rst``, Memory reads and inputs)
+
+Release 1.3 RTL
+---------------
+
+F1 to F5 were found in release 1.3's RTL, against the interface
+specification, by simulation at the ports and by reading the RTL for the
+crossings of ``rst_n``. Release 1.4 repairs them on new layouts of both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - serious
+     - A run of peaks on every second pixel inside the supported range: the
+       tracker took a peak after a decision only with all four cached zones
+       ready, so it took every other peak, updates came late and
+       ``pix_ready`` fell.
+     - The tracker needs only the two zones that the next mark compares and
+       caches six. Runs after three or more missing marks still queue marks
+       (plan, Known limits).
+     - ``sdt_head_zone_tb`` peak_run; the tracker's ``update_deadline``
+       assertion in every bench run
+   * - F2
+     - serious
+     - A zone table outside the supported range (a zone left of pixel 0, a
+       negative scale, a zone 36 pixels or more ahead of the next, a zone
+       drifted by the tracker's own rules) stopped the head until ``rst_n``.
+     - The resampler releases beats past the next zone while its pending
+       pair is beyond the view, serves a pair behind the window head from
+       the head, and holds the scale between 0 and 2.
+     - ``sdt_head_zone_tb`` off_range_left, off_range_reverse,
+       off_range_ahead, off_range_drift
+   * - F3
+     - serious
+     - BIST set done and the result 32 cycles before it cleared busy, so a
+       status read showed busy and done together and a memory access
+       issued once done read 1 got ERROR.
+     - Done and the result are set in the cycle in which busy clears.
+     - ``shimla_sdt_bist_tb`` bist_done; ``make check-bist-rtl``
+   * - F4
+     - serious
+     - The ``rst_n`` pin cleared the AHB-Lite port's core-state
+       synchronizer, whose output fed the state machine directly, so an
+       assertion near an ``hclk`` edge could hang the fabric.
+     - ``sdt_sync_clear``: the pin clears the first stage alone, and the
+       state machine reads the second.
+     - the top's sign-off crossings check, with entries for the new chain
+       and none for the old path
+   * - F5
+     - serious
+     - Registers cleared by the asynchronous core reset steered SRAM enables,
+       addresses and data through logic, so a macro could see its address
+       move as its enable fell and write an unrelated word.
+     - Those registers take ``rst_n`` through ``sdt_reset_clocked``, two
+       more ``clk`` flops, at each level.
+     - ``make check-sram-reset`` on both levels' netlists, and its bad case

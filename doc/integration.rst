@@ -156,7 +156,10 @@ may be asserted at any time, asynchronously, and its release is synchronized
 inside the block, so the chip needs no reset sequencing. A reset of one
 domain alone does what the interface specification states (section Reset of
 one domain alone). No port accepts a transfer while the logic behind it is in
-reset.
+reset. The registers that steer the SRAMs take ``rst_n`` at ``clk`` edges,
+two cycles after the rest, so no SRAM input moves between edges. An
+AHB-Lite transfer in flight when ``rst_n`` falls ends with ERROR within five
+``hclk`` cycles.
 
 Test
 ----

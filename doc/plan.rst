@@ -299,22 +299,25 @@ event a cycle.
    * - 1
      - 1
      - 1/2
-     - 64 (42 backlogged)
+     - 57 (40 backlogged)
    * - 2
      - 1/2
      - 1/4
-     - 42 (36 backlogged)
+     - 40 (35 backlogged)
    * - 4
      - 1/4
      - 1/8
-     - 36 (34 backlogged)
+     - 35 (33 backlogged)
 
 During a band the FIFO gains 2 − r events a cycle, where r is the head's
-share. A band of N events fits while N · (1 − r/2) ≤ 32. One head alone with
-the queue empty just holds a 64-nozzle band, less the one or two cycles that
-the merge needs to pick up the first event. With four heads banding at once
-the FIFO is full after about 18 cycles, so each head accepts about 40 of 64
-events and drops 24.
+share. The merge takes a head's first event in the third cycle after the one
+in which the FIFO accepted it, so the FIFO gains two events a cycle for the
+first three cycles and a band of N events fits while
+(N − 6) · (1 − r/2) < 26. The table gives the largest band that fits for the
+worst phase of the merge's turns. One head alone with the queue empty holds a
+band of 57 events and drops 4 of a 64-nozzle band. With four heads banding at
+once the FIFO is full after 17 or 18 cycles, so each head accepts 39 of 64
+events and drops 25.
 
 Overflow happens only at a head's FIFO, where the event is dropped and
 DROP_COUNT counts it. When the queue is full the merge takes nothing, so the
@@ -429,8 +432,13 @@ seven registers that share an enable (Release 1.2 below).
      - request through ``sdt_sync``, held fields bounded by set_max_delay
        under one ``clk`` period
    * - clk to hclk
-     - acknowledge, busy, read data, error, core reset state
+     - acknowledge, busy, read data, error
      - levels through ``sdt_sync``, held read data bounded the same way
+   * - clk to hclk
+     - core reset state
+     - ``sdt_sync_clear``: the ``rst_n`` pin clears its first stage at once,
+       ``hresetn`` alone resets the second, which the port's state machine
+       reads
    * - tck to clk
      - BIST start request
      - level through ``sdt_sync``
@@ -449,7 +457,16 @@ Resets
 ------
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are asserted asynchronously and released
-through a two-stage ``sdt_reset_sync`` in their own domain. The top and each
+through a two-stage ``sdt_reset_sync`` in their own domain. The registers
+that steer an SRAM's enable, address, data or BIST pins through logic take
+``rst_n`` from a second copy, ``sdt_reset_clocked``, which passes the
+synchronizer's output through two more ``clk`` flops, so that their reset
+asserts and releases at clock edges and a write either completes or does
+not start. They leave reset two cycles after the rest, before any request
+can reach them, and ``pix_ready`` stays 0 until then. The AHB-Lite port
+sees the core's reset only through the hclk flops of ``sdt_sync_clear``, so
+a transfer in flight ends with ERROR within five ``hclk`` cycles of
+``rst_n`` falling. The top and each
 partition synchronize ``rst_n`` themselves, so heads may leave reset one cycle
 apart, and the top waits four cycles after its own release before it sends a
 host request. A reset of one domain alone does what the interface
@@ -914,21 +931,38 @@ Known limits
 ------------
 
 These were found by unit simulation and by reading the RTL. None changes a
-result, and none is covered by a failing test yet.
+result inside the supported range.
 
-* The tracker refills its cache of zone states one zone per even slot. If two
-  or more marks in a row are missing and a burst of peaks follows, marks queue
-  up in the tracker, ``track_hold`` stops the residual beats and
-  ``pix_ready`` falls for a few cycles. Results stay exact, but the line can
-  stretch. Such a burst lies outside the workload we size for.
+* The tracker takes one mark a cycle while the zones that the marks compare
+  are cached, and moves its zone counter only when a mark is decided. After
+  three or more missing marks in a row, a run of peaks on every second
+  pixel, or a comb that lasts from mid-line to the line's end, the marks
+  queue up while the counter catches up: updates then come up to 64 cycles
+  after their token, ``track_hold`` stops the residual beats and
+  ``pix_ready`` falls for up to about 220 cycles. Results stay exact, but
+  the line can stretch and the 18-cycle update bound is missed. A cache that
+  steps over zones left behind while no mark waits removes this, but it also
+  ends the last decision of a line before the resampler, which the locked
+  bench's test against DRAINED does not allow.
 * The deadline argument of the zone loop assumes a steady pixel stream. With
   ``pix_valid`` pauses a mark can lie up to the capture window plus 1.5
   pixels past a nozzle's last tap, so the resampler waits for the tracker's
   progress before it starts a zone. The RTL assertions check the deadline on
   every mark in every bench run.
 * While the next zone's state is fetched, the resampler releases window beats
-  behind the current pair during the zone's first seven pairs. This is safe
-  only inside the supported range.
+  behind the current pair during the zone's first seven pairs. Outside the
+  supported range a next zone that lies behind the released beats reads
+  those taps as zeros, and a pending pair beyond the view's reach releases
+  beats past the next zone's first tap, so that the line goes on. On such
+  tables ``pix_ready`` can stay low for up to about 920 cycles of a line.
+* A register on the clocked copy of ``rst_n`` can take its data from one
+  that ``rst_n`` clears at once (``valid4`` from ``valid3``, the pixel
+  register from the handshake, the queue's input register from the heads'
+  ``evt_valid``). If ``rst_n`` falls just before a clock edge, such a
+  register can go metastable and reach an SRAM pin within that cycle, with
+  a cycle to resolve as at a synchronizer's first stage. The AHB-Lite port's
+  second stage likewise samples the first stage's asynchronous clear, so the
+  state machine sees the assertion after one flop of resolution.
 * The window is a shift register, so about 1,100 flops move on each release.
   A circular buffer with clock-gated entries would draw less power.
 
@@ -948,6 +982,11 @@ a failing test, given in its commit message, and line and branch coverage
 runs in CI. A layout check of our own holds the routed partition to 51.5 to
 52.5% after the tree and fails on a core cut back to a narrower width
 (``tests/cases/layout_outline_narrow.tcl``).
+
+Release 1.4 takes revision 4's RTL, that of commit 33682b6, the last
+commit that changes ``rtl/``, with the same outline and die. Its reason is
+the five faults F1 to F5 of the design review, each with a failing test or
+check before the change.
 
 Sizes against the estimates
 ---------------------------
@@ -1387,6 +1426,25 @@ Flow corrections
   sign-off's extraction uses (``runs/flow_rc.rst``).
 * Both levels are filled by one script, which places every fill shape that
   fits, largest first, in rounds (``runs/fill.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 4 on new layouts of both levels, with release
+1.3's floorplan, flow, speed grade and top ECO stage. The RTL changes mend
+five faults (design review, F1 to F5):
+
+* The zone tracker takes one mark a cycle (Known limits gives what is
+  left).
+* The resampler takes every line whole, whatever the zone table.
+* BIST sets done and the result with busy's clearing.
+* The AHB-Lite port sees the core's reset through ``sdt_sync_clear``.
+* The registers that steer an SRAM take the core reset through
+  ``sdt_reset_clocked`` (Resets).
+
+The benches are those of release 1.3, with two added beside them,
+``sdt_head_zone_tb`` and ``shimla_sdt_bist_tb``, which the sign-off runs
+with each level's own.
 
 Revisions
 ---------
