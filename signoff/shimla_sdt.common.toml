@@ -172,8 +172,9 @@ stage = "layout"
 reason = "the top's own chains are stitched after the floorplan, so the RTL ties their outputs low and reads no scan_in there"
 
 # BENCHES
-# BIST status read through the TAP and over AHB-Lite from about the end of the March sequence on.
+# BIST status read through the TAP and over AHB-Lite from about the end of the March sequence on, and
+# memory writes refused while a head runs.
 [[extra_bench]]
 top = "shimla_sdt_bist_tb"
 files = ["tb/shimla_sdt_bist_tb.sv"]
-plusargs = ["+test=bist_done"]
+plusargs = ["+test=bist_done", "+test=refused_memory"]

@@ -414,6 +414,47 @@ module shimla_sdt_bist_tb;
     check(data[16:0] == 0, $sformatf("AHB run %0d: BIST_FAIL 0x%05h", run, data[16:0]));
   endtask
 
+  // MEMORY ACCESS WHILE A HEAD RUNS
+  // With RUN at 1 a head is not drained, so a write to any of its memories
+  // gets ERROR and changes nothing; the word reads back once RUN is 0 again.
+  localparam int WORD_CTRL = 'h000;
+  localparam int WORD_ZONE = 'h080;
+  localparam int WORD_DEFICIT = 'h400;
+
+  task automatic refused_write(int head, int word, string memory);
+    bit [31:0] kept;
+    bit [31:0] data;
+    bit error;
+    kept = $urandom();
+    ahb_transfer(1'b1, head_address(head, word), kept, data, error);
+    check(!error, $sformatf("head %0d %s word 0x%03h: write while drained got ERROR", head, memory, word));
+    ahb_transfer(1'b1, head_address(head, WORD_CTRL), 32'd1, data, error);
+    check(!error, $sformatf("head %0d: RUN = 1 got ERROR", head));
+    ahb_transfer(1'b1, head_address(head, word), ~kept, data, error);
+    check(error, $sformatf("head %0d %s word 0x%03h: write with RUN = 1 got OKAY", head, memory, word));
+    ahb_transfer(1'b0, head_address(head, word), '0, data, error);
+    check(error && data == 0, $sformatf("head %0d %s word 0x%03h: read with RUN = 1 gave 0x%08h (%s)", head, memory,
+                                        word, data, error ? "ERROR" : "OKAY"));
+    ahb_transfer(1'b1, head_address(head, WORD_CTRL), 32'd0, data, error);
+    check(!error, $sformatf("head %0d: RUN = 0 got ERROR", head));
+    clk_cycles(40);
+    ahb_transfer(1'b0, head_address(head, word), '0, data, error);
+    check(!error && data == kept, $sformatf("head %0d %s word 0x%03h: read back 0x%08h (%s), kept 0x%08h", head,
+                                            memory, word, data, error ? "ERROR" : "OKAY", kept));
+  endtask
+
+  task automatic test_refused_memory();
+    bring_up();
+    for (int round = 0; round < 10; round++) begin
+      for (int head = 0; head < HEADS; head++) begin
+        refused_write(head, WORD_DENSITY + $urandom_range(0, 511), "density");
+        refused_write(head, WORD_ZONE + $urandom_range(0, 127), "zone");
+        refused_write(head, WORD_DEFICIT + $urandom_range(0, 1023), "deficit");
+      end
+    end
+    expect_idle("after the refused writes");
+  endtask
+
   task automatic test_bist_done();
     bring_up();
     for (int run = 0; run < TAP_RUNS; run++) tap_run(run);
@@ -429,6 +470,7 @@ module shimla_sdt_bist_tb;
     void'($urandom(seed));
     case (test_name)
       "bist_done": test_bist_done();
+      "refused_memory": test_refused_memory();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
