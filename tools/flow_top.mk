@@ -285,7 +285,7 @@ check-layout-top-bad: $(top_stages)/6_final
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_decap_removed.tcl,build/$(TOP)/check_bad/decap.log,[0-9]+ of [0-9]+ row gaps .* without decap)
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
-	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_removed.tcl,build/$(TOP)/check_bad/spares.log,629 of 629 flops further than 150 um)
+	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_removed.tcl,build/$(TOP)/check_bad/spares.log,632 of 632 flops further than 150 um)
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_extra.tcl,build/$(TOP)/check_bad/spares_extra.log,[0-9]+ spare groups take 1\.[3-9][0-9]% of the cell area)
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
