@@ -10,7 +10,7 @@ include $(wildcard tools/*.mk)
 design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 constraint_files = flow/constraints/common/margins.sdc flow/constraints/common/core_period.sdc $(filter-out %/func.sdc %/shift.sdc %/capture.sdc %/mbist.sdc,$(wildcard flow/constraints/$(1)/*.sdc))
 
-.PHONY: all ci signoff sim sim-sdt_head sim-zone sim-bist first-synthesis FORCE
+.PHONY: all ci signoff sim sim-sdt_head sim-zone sim-bist sim-lines first-synthesis FORCE
 all: $(foreach level,$(LEVELS),synth-$(level))
 FORCE:
 
@@ -231,7 +231,8 @@ build/sim/head_files.f: FORCE
 
 # BENCHES BESIDE THE LOCKED ONES
 # Runs of comb peaks and zone tables outside the supported range, on one
-# partition, and BIST status at the end of a run, on the top.
+# partition; BIST status at the end of a run, and lines cut by a core reset,
+# on the top.
 ZONE_ARGS ?= +test=peak_run
 sim-zone: build/sim/zone_files.f
 	$(call simulate,build/sim/zone_files.f,sdt_head_zone_tb,$(ZONE_ARGS)) | tee build/sim/zone_run.log
@@ -249,6 +250,16 @@ sim-bist: build/sim/bist_files.f
 build/sim/bist_files.f: FORCE
 	@mkdir -p build/sim
 	@python3 scripts/bench_files.py designs/shimla_sdt.json tb/shimla_sdt_bist_tb.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+LINES_ARGS ?= +test=edge_cut
+sim-lines: build/sim/lines_files.f
+	$(call simulate,build/sim/lines_files.f,shimla_sdt_lines_tb,$(LINES_ARGS)) | tee build/sim/lines_run.log
+	@tail -n 1 build/sim/lines_run.log | grep -q "^BENCH PASS"
+
+build/sim/lines_files.f: FORCE
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/shimla_sdt.json tb/sdt_model_pkg.sv tb/shimla_sdt_lines_tb.sv > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # CONTINUOUS INTEGRATION

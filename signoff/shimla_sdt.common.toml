@@ -178,3 +178,9 @@ reason = "the top's own chains are stitched after the floorplan, so the RTL ties
 top = "shimla_sdt_bist_tb"
 files = ["tb/shimla_sdt_bist_tb.sv"]
 plusargs = ["+test=bist_done", "+test=refused_memory"]
+
+# Head 0's line cut by a core reset pulse that one clk edge samples, then the lost events raised again.
+[[extra_bench]]
+top = "shimla_sdt_lines_tb"
+files = ["tb/sdt_model_pkg.sv", "tb/shimla_sdt_lines_tb.sv"]
+plusargs = ["+test=edge_cut"]
