@@ -3,6 +3,7 @@ module sdt_reset_clocked (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
+  output logic rst_n_held,
   output logic rst_n_out
 );
 
@@ -17,6 +18,10 @@ module sdt_reset_clocked (
     stage2 <= stage1;
   end
 
+  // The other registers take the input held low until the first stage has
+  // taken it, so that even a pulse between two edges leaves one edge at
+  // which both resets are asserted.
+  assign rst_n_held = test_mode ? rst_n_in : rst_n_in & stage1;
   assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule

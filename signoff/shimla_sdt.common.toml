@@ -179,8 +179,9 @@ top = "shimla_sdt_bist_tb"
 files = ["tb/shimla_sdt_bist_tb.sv"]
 plusargs = ["+test=bist_done", "+test=refused_memory"]
 
-# Head 0's line cut by a core reset pulse that one clk edge samples, then the lost events raised again.
+# Head 0's line cut by a core reset pulse, one that a clk edge samples and one between two edges, then
+# the lost events raised again.
 [[extra_bench]]
 top = "shimla_sdt_lines_tb"
 files = ["tb/sdt_model_pkg.sv", "tb/shimla_sdt_lines_tb.sv"]
-plusargs = ["+test=edge_cut"]
+plusargs = ["+test=edge_cut", "+test=short_cut"]
