@@ -92,7 +92,8 @@ foreach port [lsort -dictionary $ports] {
   set setup [eco_slack $pin max]
   set hold [eco_slack $pin min]
   if {$setup < $setup_below && $hold > $hold_above} {
-    lappend chosen [list $port $setup $hold [[lindex $holds end] getName] $pin]
+    set names [lreverse [lmap inst $holds { $inst getName }]]
+    lappend chosen [list $port $setup $hold $names $pin]
   }
 }
 utl::info FLW 970 "ECO: [llength $chosen] of [llength $ports] pixel inputs under $setup_below ns setup with over $hold_above ns hold"
@@ -102,19 +103,32 @@ if {$chosen ne {}} {
   set fillers [lmap name {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1} { $db findMaster $name }]
   global_route -start_incremental
   set touched {}
+  set taken {}
   foreach row $chosen {
-    lassign $row port setup hold name
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set orient [$inst getOrient]
+    lassign $row port setup hold names pin
+    # The hold buffer furthest from the port goes; the resizer refuses one
+    # that it keeps as a port buffer, and the next one nearer the port is
+    # tried instead.
+    set name {}
+    foreach candidate $names {
+      set inst [$block findInst $candidate]
+      set box [$inst getBBox]
+      set orient [$inst getOrient]
+      set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]]
+      remove_buffers [get_cells $candidate]
+      if {[$block findInst $candidate] eq "NULL"} {
+        set name $candidate
+        break
+      }
+    }
+    if {$name eq {}} {
+      utl::warn FLW 974 "ECO: $port keeps its hold buffers, none of which the resizer removes"
+      continue
+    }
+    lappend taken [list $port $setup $hold $name $pin]
     set x [$box xMin]
     set y [$box yMin]
     set end [$box xMax]
-    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]]
-    remove_buffers [get_cells $name]
-    if {[$block findInst $name] ne "NULL"} {
-      error "ECO: $name was not removed"
-    }
     # Whichever of the two nets survives, its wires go and it is routed again.
     foreach net $nets {
       if {[$block findNet $net] ne "NULL"} { lappend touched $net }
@@ -150,7 +164,7 @@ if {$chosen ne {}} {
 
   eco_extract
   set failed 0
-  foreach row $chosen {
+  foreach row $taken {
     lassign $row port setup hold name pin
     set new_setup [eco_slack $pin max]
     set new_hold [eco_slack $pin min]
