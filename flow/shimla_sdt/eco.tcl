@@ -113,6 +113,9 @@ if {$chosen ne {}} {
     foreach candidate $names {
       set inst [$block findInst $candidate]
       set box [$inst getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      set end [$box xMax]
       set orient [$inst getOrient]
       set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]]
       remove_buffers [get_cells $candidate]
@@ -126,9 +129,6 @@ if {$chosen ne {}} {
       continue
     }
     lappend taken [list $port $setup $hold $name $pin]
-    set x [$box xMin]
-    set y [$box yMin]
-    set end [$box xMax]
     # Whichever of the two nets survives, its wires go and it is routed again.
     foreach net $nets {
       if {[$block findNet $net] ne "NULL"} { lappend touched $net }
