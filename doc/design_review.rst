@@ -575,5 +575,8 @@ levels.
        addresses and data through logic, so a macro could see its address
        move as its enable fell and write an unrelated word.
      - Those registers take ``rst_n`` through ``sdt_reset_clocked``, two
-       more ``clk`` flops, at each level.
-     - ``make check-sram-reset`` on both levels' netlists, and its bad case
+       more ``clk`` flops, at each level, and the rest of the core takes
+       ``rst_n`` held until those flops have it, so that a short pulse
+       resets both together.
+     - ``make check-sram-reset`` on both levels' netlists, and its bad case;
+       ``shimla_sdt_lines_tb`` edge_cut and short_cut

@@ -157,7 +157,8 @@ inside the block, so the chip needs no reset sequencing. A reset of one
 domain alone does what the interface specification states (section Reset of
 one domain alone). No port accepts a transfer while the logic behind it is in
 reset. The registers that steer the SRAMs take ``rst_n`` at ``clk`` edges,
-two cycles after the rest, so no SRAM input moves between edges. An
+so no SRAM input moves between edges, and a ``rst_n`` pulse of any width
+resets the whole core. An
 AHB-Lite transfer in flight when ``rst_n`` falls ends with ERROR within five
 ``hclk`` cycles.
 
@@ -186,8 +187,8 @@ Test
      - 0
      - ``clk`` at 115 MHz, the run started and read through the TAP
 
-The block has 76 scan chains of at most 361 flops, so a full load takes
-361 shifts, 14.4 us at 25 MHz. Bits 18H to 18H+17 belong to head H, bits 72
+The block has 76 scan chains of at most 370 flops, so a full load takes
+370 shifts, 14.8 us at 25 MHz. Bits 18H to 18H+17 belong to head H, bits 72
 to 74 to the top's ``clk`` flops and bit 75 to its ``hclk`` flops. While
 ``test_mode`` is 1 every reset synchronizer passes its port straight through,
 so ``rst_n`` and ``hresetn`` reach the registers directly and should change

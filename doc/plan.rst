@@ -462,8 +462,11 @@ that steer an SRAM's enable, address, data or BIST pins through logic take
 ``rst_n`` from a second copy, ``sdt_reset_clocked``, which passes the
 synchronizer's output through two more ``clk`` flops, so that their reset
 asserts and releases at clock edges and a write either completes or does
-not start. They leave reset two cycles after the rest, before any request
-can reach them, and ``pix_ready`` stays 0 until then. The AHB-Lite port
+not start. Every other register of the core takes the synchronizer's
+output held low until the first of those flops has taken it, so that a
+pulse of any width leaves a clock edge at which both are in reset. The
+SRAM-steering registers leave reset a cycle after the rest, before any
+request can reach them, and ``pix_ready`` stays 0 until then. The AHB-Lite port
 sees the core's reset only through the hclk flops of ``sdt_sync_clear``, so
 a transfer in flight ends with ERROR within five ``hclk`` cycles of
 ``rst_n`` falling. The top and each
@@ -983,7 +986,7 @@ runs in CI. A layout check of our own holds the routed partition to 51.5 to
 52.5% after the tree and fails on a core cut back to a narrower width
 (``tests/cases/layout_outline_narrow.tcl``).
 
-Release 1.4 takes revision 4's RTL, that of commit 33682b6, the last
+Release 1.4 takes revision 4's RTL, that of commit e52dcc3, the last
 commit that changes ``rtl/``, with the same outline and die. Its reason is
 the five faults F1 to F5 of the design review, each with a failing test or
 check before the change.

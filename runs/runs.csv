@@ -39,3 +39,9 @@ trial-L3,2026-12-23,25b7dee,GDS,0.86,0.00,,,0,662109,"ring window, designed tree
 outline-o300,2026-12-23,25b7dee,GDS,0.79,0.00,,30,0,663704,"300-row core: 52.13%, global-route overflow on 30 edges, tightest gcell 97%"
 outline-o301,2026-12-23,25b7dee,GDS,1.05,0.00,,12,0,659137,"301-row core: 51.74%, global-route overflow on 12 edges, tightest gcell 95%; frozen"
 route-shimla_sdt,2026-12-24,2b7f07a,GDS,0.92,0.00,,,2560,,"column sized by the partition's core rows, not its die: u_head3 30 um into the south margin, 2560 router violations on TopVia2 and TopMetal1; one antenna-repair gap without decap"
+trial-sdt_head-r4a,2026-12-25,working tree of 33682b6,GDS,-0.09,-0.27,,,,,"first partition on revision 4's RTL at 7.407 ns: pix_valid to u_pixel_in.ready_q, the clocked reset an AND on its data path (runs/release_1.4.rst)"
+trial-sdt_head-r4b,2026-12-25,33682b6,GDS,0.02,0.00,,,,,"ready_q cleared by both resets; sign-off --only slack,electrical at 135 MHz +0.057 / +0.053 ns"
+trial-shimla_sdt-r4b,2026-12-25,33682b6,GDS,0.05,0.00,,,,,"top on that partition; sign-off --only slack at 135 MHz +0.058 / +0.070 ns; ECO stage took a hold buffer out of 64 pixel inputs"
+signoff-record,2026-12-25,fa2cef4,sign-off,0.057,0.00,0.053,,0,679525,"first release 1.4 build, clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed); the tops passed every group through lvs but control mutants and were not completed (runs/release_1.4.rst)"
+signoff-record,2026-12-25,f48f483,sign-off,0.145,0.00,0.046,,0,682500,"second release 1.4 build (short reset pulse mended), clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed), 21.05 and 24.51 mW; utilisation 52.84%"
+signoff-record,2026-12-25,f48f483,sign-off,1.383,0.00,0.048,,0,,"same build; shimla_sdt SIGNOFF OPEN (29 passed, open: control mutants 13 of 20), 87.33 mW, IR 0.20%; flat timing 115 MHz +1.286 / +0.046 ns, 135 MHz -0.002 / +0.046 ns"

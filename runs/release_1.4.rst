@@ -1,0 +1,242 @@
+Release 1.4: five RTL faults and new layouts of both levels
+==========================================================
+
+Release 1.4 is revision 4's RTL (e52dcc3) on new layouts of both levels,
+with release 1.3's floorplan, flow, outline and top ECO stage. The faults
+are F1 to F5 of the design review. The benches for F1 to F3 landed before
+the mends (5171317), the reset checks for F4 and F5 with them (33682b6,
+fa2cef4); each was run on release 1.3's RTL or netlists and seen to fail
+there.
+
+Tests against release 1.3's RTL
+-------------------------------
+
+Run in the simulator on release 1.3's RTL (c2f1b86) with the new bench
+files, and again on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.3
+     - Release 1.4
+   * - ``sdt_head_zone_tb`` peak_run
+     - ``update_deadline`` fires at 106 us; in the dense lines ``pix_ready``
+       falls (line 6, beat 382), 39 errors
+     - pass
+   * - ``sdt_head_zone_tb`` off_range_left
+     - zone 1 at pixel −20: 72 of 1,024 beats taken in 4,352 cycles
+     - pass
+   * - ``sdt_head_zone_tb`` off_range_reverse
+     - ``view_holds_pair`` fires 41 times; every line taken
+     - pass
+   * - ``sdt_head_zone_tb`` off_range_ahead
+     - zone 12 36 pixels ahead of zone 13: 298 of 1,024 beats taken
+     - pass
+   * - ``sdt_head_zone_tb`` off_range_drift
+     - line 16: 472 of 1,024 beats taken
+     - pass
+   * - ``shimla_sdt_bist_tb`` bist_done
+     - MBIST_STATUS reads busy and done together 5,209 cycles after the
+       start; GLOBAL_STATUS 0x0000_00FF; the density write gets ERROR
+     - pass
+   * - ``make check-sram-reset``
+     - 94 registers fail in the partition, 44 at the top
+     - pass at both levels
+   * - ``make check-raw-reset``
+     - ``rst_n`` clears ``u_ahb_port.u_core_ready_sync.stage2``
+     - pass
+
+The same verdicts came in Verilator and with TAPS 6 for the zone and BIST
+benches. The sign-off's crossings check passes release 1.3's top with
+release 1.4's crossing entries too, since it takes a synchronizer whose two
+stages ``rst_n`` clears as a reset chain, and it judges no reset-domain
+crossing; ``make check-raw-reset`` and ``make check-sram-reset`` stand in,
+with rows in ``signoff/pending`` whose reasons start with ``tool:``.
+
+What the mends leave open
+-------------------------
+
+The tracker's first mend also stepped its cache over zones that had fallen
+more than the capture window behind the tokens while no mark waited. The
+locked top bench's marks test then failed ("the BIST starts did not
+straddle the rise of DRAINED"; 0 starts refused against 8 on release 1.3),
+because the tracker finished the line-end train of peaks before the
+resampler and DRAINED rose before the sweep of starts began. Stepping was
+taken out; the marks test then refuses 3 starts before one runs. Without
+it, a private stimulus of the partition (not in the repository) still
+fails on every seed of two kinds of line inside the supported range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - ``pix_ready`` low, cycles
+     - Longest line, cycles
+     - Token to broadcast, cycles (9 allowed)
+     - Mark queue peak
+   * - a run of peaks after three or more missing marks
+     - 0 to 15
+     - up to 1,032
+     - 11 to 17
+     - 7 to 11
+   * - a comb from mid-line to the line's end
+     - 104 to 223
+     - 1,070 to 1,083
+     - 36 to 64
+     - 15
+
+Results stay exact in both. The plan lists this under Known limits.
+
+The resampler now serves a pair whose first tap lies behind the window
+head from the head, with released taps read as zeros, so outside the range
+a next zone behind the released beats reads zeros there; on random tables
+``pix_ready`` stayed low for up to 919 cycles of a line. ``view_holds_pair``
+lost its clause ``offset >= win_pop`` for that reason, and
+``rows_follow_view`` checks the rows instead.
+
+A register on the clocked reset can still take its data from one that
+``rst_n`` clears at once (``valid4`` from ``valid3``, the pixel register
+from the handshake, the queue's input register from the heads'
+``evt_valid``), and the AHB-Lite port's second stage samples its first
+stage's asynchronous clear, so those get a cycle of resolution, as at a
+synchronizer's first stage.
+
+A short reset pulse
+-------------------
+
+In CI on fa2cef4 the top's mutant draw in control logic caught 12 of 20,
+under the bar of 14. A test of memory writes while a head
+runs (``shimla_sdt_bist_tb +test=refused_memory``) caught mutant 110; a
+bench of lines cut by a core reset (``shimla_sdt_lines_tb``) caught none,
+but its pulse between two ``clk`` edges (+test=short_cut) fired the
+residual window's assertions ``pop_visible_only`` and ``ring_slots_agree``
+in head 0: the pulse released the registers on the synchronized reset at
+the second edge, while the clocked copy asserted only at that edge, so no
+edge saw both sets in reset. ``sdt_reset_clocked`` now also gives its input
+held low until its first stage has taken it, and every register that took
+the synchronized reset takes that (e52dcc3). short_cut passes and runs in
+sign-off; the draw still catches 13 of 20 (the survivors are in
+``signoff/pending``).
+
+Layouts
+-------
+
+Trial layouts in the working tree, read before the release build, at
+7.407 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Flow, worst setup
+     - Sign-off ``--only slack``, setup / hold
+     - Cause and change
+   * - partition, first trial
+     - −0.09 ns, ``pix_valid`` to ``u_pixel_in.ready_q``
+     - not run
+     - the clocked reset was an AND on the register's data path
+   * - partition, ``ready_q`` cleared by both resets
+     - +0.02 ns, same path
+     - +0.057 / +0.053 ns (``evt_ready`` to ``u_event_out.ev_free``)
+     - none needed
+   * - top on that partition
+     - +0.05 ns
+     - +0.058 / +0.070 ns
+     - the ECO stage still takes a hold buffer out of 64 of the 72 pixel
+       inputs, which were short of setup before it (``pix3_*`` down to
+       −0.027 ns), so it stays in the build
+
+The first release build, in a clean clone, gave the same partition and
+top DEF, byte for byte.
+
+Release builds
+--------------
+
+Both in clean clones of main with the locked limits beside them and an
+empty ``build/``, each step of ``make signoff`` by hand, the whole runs with
+``--record`` two at a time, each grade's top after its partition.
+
+The first, on the RTL of 33682b6 (layouts at fa2cef4): both partitions
+SIGNOFF PASS (29 passed; +1.346 and +0.057 ns setup, +0.053 ns hold, 21.09
+and 24.55 mW). The top's whole runs passed every group through lvs but the
+control mutants (13 of 20 with refused_memory); the 135 MHz run was then ended by the machine's
+memory limit while four whole runs and a layout ran together, and the
+115 MHz run was stopped at drc to free memory once the short pulse fault
+had been found. ``make check-layout-head`` read 52.70%.
+
+The second, on the RTL of e52dcc3 (layouts at f48f483). The top's ECO
+stage first stopped: the resizer refused to remove hold3297 behind
+pix0_data[8] (RSZ-0097, a port buffer), and the mended stage then read the
+removed buffer's box. With both mends (67a0462, f48f483) it took one hold
+buffer out of each of 36 pixel inputs that were under 0.10 ns of setup at
+135 MHz (the worst at +0.002 ns, +0.105 ns after; hold at least +0.086 ns);
+the flow's top reads +0.10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - Mutants (all, control)
+   * - ``sdt_head``
+     - SIGNOFF PASS, 29 passed
+     - +1.433 ns
+     - +0.046 ns
+     - 21.05 mW
+     - 27 of 30, 18 of 20
+   * - ``sdt_head-g135``
+     - SIGNOFF PASS, 29 passed
+     - +0.145 ns
+     - +0.046 ns
+     - 24.51 mW
+     - 27 of 30, 18 of 20
+   * - ``shimla_sdt``
+     - SIGNOFF OPEN, 29 passed, open: mutants
+     - +1.383 ns
+     - +0.048 ns
+     - 87.33 mW
+     - 27 of 30, 13 of 20
+   * - ``shimla_sdt-g135``
+     - SIGNOFF OPEN, 29 passed, open: mutants
+     - +0.095 ns
+     - +0.048 ns
+     - 101.55 mW
+     - 27 of 30, 13 of 20
+
+The 135 MHz top's first run read its mutants as FAIL, because the pending
+row's key named ``shimla_sdt`` alone; it was stopped, the key widened to
+``shimla_sdt*`` (1809870) and the run repeated. The tops' IR drop is 0.20%
+and 0.23%.
+
+Own checks in the same clone: every layout check of the top and every bad
+case passed; ``make check-layout-head`` failed on utilisation after the
+tree, 52.84% against 51.5% to 52.5% (the other items passed, and the bad
+cases failed as they must); the mask, SRAM-reset and raw-reset bad cases
+failed as they must and both reset checks passed at both levels; the scan
+shift (18 and 76 chains, longest 370), four-state and BIST simulations of
+the routed netlists and the BIST run with the routed delays at both
+periods passed, and their bad cases failed.
+
+``make flat-timing-top``, from the sign-off's netlists and extraction::
+
+    main   func_slow      worst slack max 1.286 tns max 0.000 worst slack min 0.205 tns min 0.000
+    main   func_fast      worst slack max 2.164 tns max 0.000 worst slack min 0.046 tns min 0.000
+    g135   func_slow      worst slack max -0.002 tns max -0.002 worst slack min 0.205 tns min 0.000
+    g135   func_fast      worst slack max 0.876 tns max 0.000 worst slack min 0.046 tns min 0.000
+
+Capture and mbist read the same as func, shift far more. The miss is
+``pix0_data[5]`` into ``u_head0/u_pixel_in.skid_data[5]``, behind
+``input573`` and the hold buffers ``hold3346``, ``hold3347`` and
+``hold3348``, which the ECO stage left because the flow's view put the input
+outside its bounds; the next endpoint has +0.002 ns. It stands in
+``signoff/pending``. The verdict's bad case (``make check-flat-timing-bad``)
+failed as it must. The layout reports and the hand-off set of both levels
+and their bad cases passed.
+
+Not run: ``make release`` (at a release only the locked benches count, and
+by those the top's control draw reads 12 of 20), ``make baseline``, and
+the mask comparison against release 1.3's GDS, which no clone here holds.

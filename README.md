@@ -21,118 +21,78 @@ pin on the east edge. The top stacks four copies in one column
 
 ## Status
 
-Main holds **release 1.3**, a 135 MHz speed grade of both levels on one
-layout and one GDS (`runs/speed_grade.rst`, and the plan's section "Speed
-grade 135 MHz, release 1.3"), signed off at 115 MHz and at 135 MHz. In a
-clean clone with the locked limits beside it and an empty `build/`, every
-step of `make signoff SIGNOFF_FLAGS=--record` ran on the layouts of commit
-2b28b9e (the partition's whole runs at bb588e1, whose partition is the
-same; the whole runs two at a time, each grade's top after its partition)
-and gave:
+Main holds **release 1.4**, revision 4's RTL on new layouts of both levels,
+at 115 MHz and at the 135 MHz grade on one layout and one GDS
+(`runs/release_1.4.rst`). It mends five RTL faults of release 1.3 (design
+review, F1 to F5): a run of comb peaks made the zone tracker late and
+lowered `pix_ready`; a zone table outside the supported range could stop a
+head for good; BIST set done 32 cycles before it cleared busy; the core
+reset reached the AHB-Lite port's state machine without an `hclk` flop;
+and the core reset moved SRAM addresses and data in the instant it dropped
+their enables. Each has a test or check that fails on release 1.3 and
+passes here. The last mend first left a reset pulse shorter than a clock
+period able to put the core's two reset copies out of step; a test found
+it and the reset design now covers it (`runs/release_1.4.rst`).
+
+In a clean clone with the locked limits beside it and an empty `build/`,
+the steps of `make signoff SIGNOFF_FLAGS=--record` ran on the layouts of
+commit f48f483 (later commits change documents, pending rows and records
+alone), the whole runs two at a time, each grade's top after its partition:
 
 | Configuration | Verdict | Setup, slow | Hold, fast | Power |
 | --- | --- | --- | --- | --- |
-| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.429 ns | +0.058 ns | 20.98 mW (guard 21.8, aim 27.4) |
-| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.141 ns | +0.058 ns | 24.43 mW (aim 25.6) |
-| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.342 ns | +0.049 ns | 86.84 mW (guard 90.2, aim 113) |
-| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.054 ns | +0.049 ns | 100.97 mW (aim 106) |
+| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.433 ns | +0.046 ns | 21.05 mW (guard 21.8, aim 27.4) |
+| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.145 ns | +0.046 ns | 24.51 mW (aim 25.6) |
+| `shimla_sdt` (115 MHz) | SIGNOFF OPEN, 29 passed, open: mutants | +1.383 ns | +0.048 ns | 87.33 mW (guard 90.2, aim 113) |
+| `shimla_sdt-g135` (135 MHz) | SIGNOFF OPEN, 29 passed, open: mutants | +0.095 ns | +0.048 ns | 101.55 mW (aim 106) |
 
 Flat timing (`make flat-timing-top`, from the sign-off's netlists and
-extraction): +1.323 ns setup and +0.058 ns hold at 115 MHz;
-at 135 MHz +0.035 ns setup at slow (pixel inputs of heads 3 and 2 that the
-ECO left) and +0.058 ns hold at fast (the zone SRAM's data input inside
-each partition). The top's worst hold, +0.049 ns, is on `pix0_data[3]` in
-the shift and capture modes, an input that the ECO did not touch. The partition's utilisation is 51.95%
-(`make check-layout-head`, window 51.5% to 52.5%). The release bars
-(`signoff run --release`, as `make release` runs them) on the same layouts:
-SIGNOFF PASS for `sdt_head` and `sdt_head-g135` (30 passed each); the top's
-two release runs had not ended when this was written (Open on main).
-Against release 1.2's top GDS (rebuilt from d1e7493 in a clone of its own,
-SHA-256 beginning `037fe3e648f8473c`), `make check-masks-release` fails:
-every base layer and Metal1 to TopMetal1 with their vias differ, and
-TopVia2 and TopMetal2 (the top's supply grid and taps, which follow the
-unchanged outline and floorplan) are equal, with the pin, text and marker
-layers. The layout reports and the hand-off set of both levels (`make
-reports`, `make check-reports-bad`, `make handoff`, `make handoff-bad`)
-ran on these layouts in that clone and passed; the hand-off holds both
-grades' mode constraints.
+extraction): +1.286 ns setup and +0.046 ns hold at 115 MHz in every mode;
+at 135 MHz +0.046 ns hold, and −0.002 ns setup at slow in func, capture
+and mbist on `pix0_data[5]` into head 0's pixel register, an input that the
+top's ECO stage left alone (Open on main). The partition's utilisation
+after the tree is 52.84% (`make check-layout-head`).
 
-The grade was closed at its causes: the deficit and density SRAMs take
-their clock 0.35 to 0.41 ns before the registers on their outputs (useful
-skew in the partition's tree), those registers and the pixel registers sit
-beside their pins, the top balances its tree on the registers' insertion
-in the partition's view, hold at the top is repaired with buffers, the
-partition's layout keeps 0.15 ns of margin on its pixel paths, and a
-scripted ECO stage on the routed top takes one hold buffer out of each of
-31 pixel inputs that were short of setup with hold to spare.
+`make signoff` itself stops at `make check-layout-head`, whose utilisation
+after the tree is 52.84% against the window of 51.5% to 52.5%
+(`signoff/pending`); the remaining steps were run one by one in the same
+clone and passed: the layout checks of the top and every bad case, the
+mask, SRAM-reset and raw-reset checks with their bad cases, the scan,
+four-state and BIST simulations of the routed netlists and the BIST run
+with the routed delays at both periods. The layout reports and the hand-off set of both levels (`make reports`, `make check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these layouts in that clone and passed.
 
-Open on main for release 1.3:
+Open on main for release 1.4:
 
-- `make check-masks-release` fails as above: release 1.3 is a new mask set
-  on every layer but TopVia2 and TopMetal2, which equal release 1.2's. The
-  plan calls the release all-layer; those two masks could be reused.
-- The 135 MHz grade's margin is small at the pixel port: +0.054 ns at the
-  top and +0.035 ns flat at slow. The flow's extraction reads these paths
-  about 5 ps better in setup than the sign-off's, and flat timing read
-  from the flow's results (+0.065 ns) is 0.03 ns more than from the
-  sign-off's.
-- `make flat-timing-top` takes the sign-off's netlists and parasitics
-  whenever a whole run of each level stands in `build/signoff`, even one
-  of an older layout; a stopped run of the g4 top was read that way once
-  (`runs/speed_grade.rst`). Remove stale runs before it.
-- The top's release runs (`shimla_sdt`, `shimla_sdt-g135`) had not ended
-  when this README was written; their whole runs with the same checks
-  ended SIGNOFF PASS. No tag for 1.3 until they have.
+- The top's mutant draw catches 13 of 20 in control logic, under the bar of
+  14 (`signoff/pending`): the six survivors were gone through and none has
+  a test at the ports that specified behaviour gives (Known weaknesses), so
+  the top's two configurations read SIGNOFF OPEN, not PASS.
+- The tracker still falls behind after three or more missing marks
+  followed by a run of peaks, or under a comb from mid-line to the line's
+  end: updates up to 64 cycles after their token and `pix_ready` low for up
+  to 223 cycles, with exact results (plan, Known limits). Stepping the
+  cache over zones left behind removes this, but it also ends the line's
+  last decision before the resampler, so the locked top bench's test
+  against DRAINED fails; F1 is mended for the runs of the fault's own input
+  and dense random labels, not for every pixel stream.
+- The partition's utilisation after the tree is 52.84%, over the window of
+  51.5% to 52.5% about the outline's 52%, with the outline fixed since
+  revision 3's freeze (`signoff/pending`).
+- The sign-off's crossings check cannot see either reset fault (it takes a
+  synchronizer whose every stage the raw reset clears as a reset chain, and
+  judges no reset-domain crossing); `make check-raw-reset` and `make
+  check-sram-reset` stand in (`signoff/pending`, rows whose reasons start
+  with `tool:`).
+- The release bars (`make release`) were not run on these layouts. At a release only the locked benches count, and by those the top's control draw reads 12 of 20.
+- Flat timing at 135 MHz misses by 2 ps on `pix0_data[5]` (`signoff/pending`);
+  the next endpoint has +0.002 ns. The top's own runs, with the partitions
+  by their views, pass at 135 MHz.
+- The top's ECO stage stays in the build: before it 36 of the 72 pixel
+  inputs were under its bound of 0.10 ns of setup at 135 MHz, the worst at
+  +0.002 ns in the flow's extraction (+0.105 ns after it, hold at least
+  +0.086 ns).
 - Release 1.2's power-plan rows stay in `signoff/pending` (the partition's
   clock-gate power and gate depth).
-
-The rest of this section describes release 1.2.
-
-**Release 1.2** is revision 3 on every layer with the power and
-area recovered (`doc/plan.rst`, Release 1.2): clock gating at its cause in
-the flow's constraints (`runs/clock_gating.rst`), the residual window's
-ring store (`runs/window_ring.rst`), a designed clock tree in the partition
-(`runs/clock_tree.rst`) and at the top (`runs/top_clock.rst`), the
-partition outline derived again at 52% (`runs/outline_1.2.rst`), the flow's
-RC values taken from the sign-off's extraction (`runs/flow_rc.rst`) and one
-fill method for both levels (`runs/fill.rst`). Revision 3's RTL freeze is
-declared on the RTL of commit 39c11a9 with the partition at 1,862.4 x
-1,145.34 um (2,133,081 um2) and the top at 2,192.64 x 4,774.14 um
-(`doc/plan.rst`, RTL freeze). The bench is that of revision 3, unchanged.
-
-Both levels are signed off. In a clean clone with the locked limits beside
-it and an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` at commit
-cda4aaa ended SIGNOFF PASS for `sdt_head` (29 passed). Two later commits
-changed the top's flow constraints alone (hold on the event outputs and the
-scan inputs, 9d4e045 and daf172f), so the same clone rebuilt the top at
-daf172f and ran again every step of `make signoff` that reads it: the
-layout checks, flat timing, and the scan, four-state, BIST and TAP runs on
-the routed netlists passed, and the top's whole run with `--record`, on
-main at b44b8f2 (whose later commits change documents, pictures and records
-alone), ended SIGNOFF PASS for `shimla_sdt` (30 passed)
-(`runs/release_1.2.rst`). Every figure below comes from those runs, or
-from the own check named beside it. `signoff/pending` holds no sign-off check; its two rows, under the project's own name `plan`, are the two items of the power plan that miss (Open on main). The layout
-reports and the hand-off set of both levels (`make reports`, `make
-check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these
-layouts in that clone and passed. `signoff run --release` on the same
-layouts, as `make release` runs it, ended SIGNOFF PASS for `sdt_head` (30
-passed) and for `shimla_sdt` (31 passed), both before and after the two
-`plan` rows went into `signoff/pending` (commit a38cf69).
-
-`runs/power_recovery.rst` sets the new layouts against revision 3's
-baseline group by group, with the trees, the register bits behind gates and
-multiplexers, the cells and area by level, the outline and the mask
-comparison against release 1.1.
-
-Open on main:
-
-- The mutant counts have little margin above the release bars, and two
-  outcomes that revision 3's top mutants 2 and 109 changed are not given by
-  the interface specification (Known weaknesses).
-- The partition's clock gates sit at three depths by class rather than at
-  one fixed depth, and its gates' power group (1.10 mW) is over the plan's
-  0.6 mW budget; every power aim and every other aim of the tree is met
-  (`runs/power_recovery.rst`).
 
 Each release stands at its tag, with its figures in that tag's
 README and `runs/`:
@@ -142,70 +102,73 @@ README and `runs/`:
 | 1.0, revision 1 | `v1.0` (e32a4e7) | `git checkout v1.0 && make signoff SIGNOFF_FLAGS=--record && make release` |
 | 1.1, revision 2 (metal-only ECO of the 1.0 top) | `v1.1` (6125640) | `git checkout v1.1 && make signoff SIGNOFF_FLAGS=--record && make release`; `make gds-eco` alone builds the ECO's GDS |
 | 1.2, revision 3 (all layers, power and area recovered) | `v1.2` (d1e7493) | `git checkout v1.2 && make signoff SIGNOFF_FLAGS=--record && make release` |
-| 1.3, revision 3 on new layouts of both levels, with the 135 MHz grade | `v1.3` | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--record && make release` |
+| 1.3, revision 3 on new layouts of both levels, with the 135 MHz grade (whole runs SIGNOFF PASS; the top's release runs did not end) | `v1.3` (c2f1b86) | `git checkout v1.3 && make signoff SIGNOFF_FLAGS=--record && make release` |
+| 1.4, revision 4 (five RTL faults mended) | main | this README |
 
-Figures of release 1.3's runs above. The clock-gating and baseline-power rows
-are release 1.2's `make baseline` on the same RTL, not run again on these
-layouts; the bench, coverage and mutant rows read the same in release 1.3's
-whole runs.
+Figures of release 1.4's runs above. The clock-gating and baseline-power rows
+are release 1.2's `make baseline`, not run again on these layouts.
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.429 ns | +1.342 ns | whole runs, slack |
-| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.141 ns | +0.054 ns | grade's whole runs, slack |
-| Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met, shift +2.047 ns | met, shift +3.089 ns | whole runs, slack |
-| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.058 ns | hold +0.049 ns | whole runs of both grades, sdc and slack |
-| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.323 / +0.058 ns; 135 MHz +0.035 / +0.058 ns | `make flat-timing-top` |
+| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.433 ns | +1.383 ns | whole runs, slack |
+| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.145 ns | +0.095 ns | grade's whole runs, slack |
+| Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met | met | whole runs, slack |
+| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.046 ns | hold +0.048 ns | whole runs of both grades, sdc and slack |
+| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.286 / +0.046 ns; 135 MHz −0.002 / +0.046 ns (missed, `signoff/pending`) | `make flat-timing-top` |
 | Modes | func, shift, capture, mbist | all four timed | all four timed | whole runs, corners |
-| Scan chains | full scan, at most 400 flops | 18 chains of 361 or 362 | 76 chains, at most 362 | `make check-dft` |
-| Clock gating | | 564 gates, 4,905 of 6,573 bits | 61 gates, 392 of 638 own bits | `make baseline` |
-| Port budgets | pixels 5.65 ns, events 3.9 ns, AHB-Lite 5.0 ns | derived budgets met | derived budgets met | whole runs, sdc; `make reports` |
+| Scan chains | full scan, at most 400 flops | 18 chains of 369 or 370 | 76 chains, at most 370 | `make check-dft` |
+| Clock gating | | 564 gates, 4,905 of 6,573 bits (release 1.2) | 61 gates, 392 of 638 own bits (release 1.2) | `make baseline` |
+| Port budgets | pixels 5.65 ns, events 3.9 ns, AHB-Lite 5.0 ns | derived budgets met | derived budgets met | whole runs, sdc |
 | Edges | pixels west, events and AHB-Lite east, test south | pixels west, the rest east | as specified | `make check-floorplan-top` |
-| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 51.95% | | `make check-layout-head`; whole run, utilisation |
+| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 52.84% after the tree (own window 51.5% to 52.5%, missed) | | `make check-layout-head`; whole run, placement |
 | Channels between partitions | at most 30 um | | 18.9 um | `make check-floorplan-top` |
 | Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | as specified | whole runs, routing |
-| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.020% (0.023% at 135 MHz) | 0.17% (0.19% at 135 MHz) | whole runs, ir |
+| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.034% (0.040% at 135 MHz) | 0.20% (0.23% at 135 MHz) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
 | Metal and active fill | within the deck's density windows | clean | clean | whole runs, drc |
-| Decap in every row gap | every gap | 0 of 11,388 gaps without | 0 of 3,758 gaps without | `make check-layout-head`, `make check-layout-top` |
-| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.15%, farthest flop 132.1 um | 9 groups, 0.94%, farthest flop 139.9 um of 629 | same |
+| Decap in every row gap | every gap | 0 of 11,673 gaps without | 0 of 3,806 gaps without | `make check-layout-head`, `make check-layout-top` |
+| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.12%, farthest flop 132.5 um | 10 groups, 1.05%, farthest flop 141.7 um of 632 | same |
 | DRC and LVS | clean | clean | clean | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
-| Bench runs, coverage | all pass; 90% lines and branches | pass; 99.6% and 99.5% | 17 of 17 pass; coverage pass | whole runs |
-| Mutants, by the top's bench alone | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 | 27 of 30 (90%), 15 of 20 | whole runs, mutants |
-| Cells, synthesized | estimate 16,000 and 13,000 | 24,953 | 2,242 (own) | whole runs, size |
-| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 20.98 mW (at most 27.4; 21.8) | 86.84 mW (at most 113; 90.2) | whole runs, power and goals |
-| Power, workload, typical corner, 135 MHz (aim) | | 24.43 mW (at most 25.6) | 100.97 mW (at most 106) | grade's whole runs, power and goals |
-| Power by `make baseline`, typical (aim) | | 16.53 mW (at most 19.7) | 68.47 mW (at most 81.5) | `make baseline` |
-| Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast, at 115 and 135 MHz; IDCODE 0x305D_7001 | `make check-bist-netlist`, `make check-bist-sdf` |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 pass; 99.6% and 99.3% | 17 of 17 pass; 99.3% and 98.7% | whole runs |
+| Mutants, with the benches beside the locked ones | 85% of 30, 70% of 20 in control | 27 of 30 (90%; 26 by the locked bench alone), 18 of 20 | 27 of 30 (90%, by the locked bench alone too), 13 of 20 (missed, `signoff/pending`; 12 by the locked bench alone) | whole runs, mutants |
+| Cells, synthesized | estimate 16,000 and 13,000 | 25,686 | 2,239 (own) | whole runs, size |
+| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 21.05 mW (at most 27.4; 21.8) | 87.33 mW (at most 113; 90.2) | whole runs, power and goals |
+| Power, workload, typical corner, 135 MHz (aim) | | 24.51 mW (at most 25.6) | 101.55 mW (at most 106) | grade's whole runs, power and goals |
+| Power by `make baseline`, typical (aim) | | 16.53 mW (release 1.2; at most 19.7) | 68.47 mW (release 1.2; at most 81.5) | `make baseline` |
+| Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast, at 115 and 135 MHz; IDCODE 0x305D_7001 | `make check-dft`, `make check-bist-sdf` |
+| SRAM inputs under the core reset | no input moves between clock edges | no register on an asynchronous clear in an SRAM input's fan-in | same | `make check-sram-reset` |
+| Core reset into `hclk` logic | through a synchronizer | | `rst_n` clears `u_clk_reset` and the first stage of the port's synchronizer alone | `make check-raw-reset` |
 
 
 Known weaknesses:
 
-- The mutant counts have little margin above the release bars (bar 26 of 30
-  and 14 of 20 in control logic): the partition's whole run reads 26 of 30 (86.7%) by the top's bench alone and 18 of 20 in control logic (27 of 30 with its own bench as well); the top's whole run reads 27 of 30 (90%) and 15 of 20 (75%) in control logic. The draw follows the RTL's text,
-  so the ring window moved it: mutant 24 of revision 3 (one beat a cycle
-  from the resampler) is drawn as 26 now and still survives, since the
-  window's new assertion checks that the view moves by the beats popped and
-  cannot see a resampler that never pops two. The partition's survivors 26
-  and 105 are revision 3's 24 and 106 under new numbers. Revision 3's
-  survivors were gone through for a test at the ports, and none had one
-  that specified behaviour gives (`runs/bench_baseline.rst`,
-  `runs/top_mutants.rst`); the top's survivors of this draw were not gone
-  through again (`runs/window_ring.rst` lists the guard run's).
+- The mutant draw follows the RTL's text, so revision 4 moved it. The
+  partition's whole run catches 27 of 30 (90%) with its benches beside the
+  locked one and 26 by the locked bench alone, which is what binds at a
+  release, and 18 of 20 in control logic. The top catches 27 of 30 (90%)
+  and 13 of 20 in control logic, under the bar of 14. At a release the
+  benches beside the locked one do not count, so the top's control draw
+  would read 12 of 20 there.
 - Partition survivors, by arguments checked in simulation and not by proof:
   10 (event FIFO entry 24 written half a cycle early with the same data), 12
   (the residual window's busy adds nothing to DRAINED), 26 (one beat a cycle
-  only delays the resampler; window occupancy, `pix_ready` and the line
-  period unchanged), control 96 (the top's BIST busy covers the head's
-  history) and control 105 (the zone tracker's ready register left out of
-  its busy term; DRAINED rises five cycles early with the same counts and
-  data, and the specification does not give DRAINED's cycle).
-- Top survivors of this draw: 3, 15, 24 and control 97, 100, 102, 109 and 110, which were not gone through again. Revision 3's survivors 29, 98 and 110 were proved to change nothing where their value is used (`make mutant-proofs`), under that draw's numbering. Mutants 2 and 109 of revision 3's draw changed
-  outcomes that the specification leaves open (a BIST start requested
-  through the TAP while the core is in reset, and whether a head memory write
-  cut by `rst_n` in its request cycle lands); those two gaps remain open.
+  only delays the resampler); control 93 (in the tracker's refill choice)
+  and control 97 (the head's BIST history in its busy term) of this draw
+  were not gone through.
+- Top survivors in control logic, gone through for a test at the ports
+  (`signoff/pending`): 97, 100 and 108 change nothing under specified
+  inputs, 102 and 109 need a functional access while BIST_EN is 1 or
+  changing, which BIST's start and busy rules exclude, 101 needs 16 queued
+  marks (`track_hold` stopped the queue at 10 in every stimulus tried), and
+  90 changes nothing under either reset pulse test. These rest on reading
+  the RTL and on the runs named, not on a proof. The top's survivors 4, 16
+  and 29 of the whole draw were not gone through.
+- Registers on the clocked copy of the core reset can take their data from
+  registers that `rst_n` clears at once, and the AHB-Lite port's second
+  stage samples its first stage's clear, so those get one cycle to resolve,
+  as at a synchronizer's first stage (plan, Known limits).
 - The workload's stimulus reaches an event and a missed mark on every head
   by construction, and seeds 1 to 8 each pass once. Head 1 crosses its
   threshold exactly in the last of its 12 lines, so it has no line to spare.
@@ -266,6 +229,8 @@ the step each one runs. `build/` holds every result.
 | Command | What it does |
 | --- | --- |
 | `make sim`, `make sim-sdt_head` | the top's testbench and the partition's own bench in the simulator |
+| `make sim-zone ZONE_ARGS=+test=<name>`, `make sim-bist` | the benches beside the locked ones: runs of comb peaks (`peak_run`) and zone tables outside the supported range (`off_range_left`, `off_range_reverse`, `off_range_ahead`, `off_range_drift`) on one partition, and BIST status at the end of a run on the top (`bist_done`) |
+| `make check-sram-reset`, `make check-raw-reset` | the synthesized netlists checked for a register that reaches an SRAM input through logic and takes an asynchronous clear, and for a register other than the synchronizers' that the raw `rst_n` clears; `-bad` shows each failing |
 | `make synth-sdt_head`, `make synth-shimla_sdt` | synthesis of each level |
 | `make first-synthesis` | `sdt_head` for every accepted `TAPS` |
 | `make place-sdt_head`, `make place-shimla_sdt` | floorplan, scan and placement |
