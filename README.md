@@ -266,3 +266,11 @@ Each sets the core period of every mode in `CORE_PERIOD_NS`, which the
 constraints require; the grade's top reads the partition's grade run. Only SIGNOFF PASS is signed off. The
 limits in `signoff/*.limits.toml` are the specification's and are never
 edited here.
+
+Each level's configuration runs the benches beside the locked ones
+(`sdt_head_tb` and `sdt_head_zone_tb` for the partition, `shimla_sdt_bist_tb`
+and `shimla_sdt_lines_tb` for the top) with its own. `signoff/pending` lists
+what is open: the top's control mutants, flat timing at 135 MHz and the
+partition's utilisation under the own checks' names, the two reset checks
+that stand in where the sign-off cannot see a fault (reasons starting with
+`tool:`), and release 1.2's two power-plan rows.
