@@ -98,9 +98,12 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ECO
 # On the routed database, the pixel inputs that the top's hold repair left
 # short of setup at 135 MHz, with hold to spare at fast, each give up one
-# hold buffer (eco.tcl). The bounds are the flow's own extraction's, which
-# read setup about 5 ps under and hold about 15 ps over the sign-off's on
-# these paths; the floor keeps at least 0.05 ns of hold by the sign-off.
-export ECO_SETUP_BELOW = 0.10
-export ECO_HOLD_ABOVE = 0.12
-export ECO_HOLD_FLOOR = 0.07
+# hold buffer (eco.tcl). The bounds are the flow's own extraction's, through
+# the partition's views. Flat timing reads these inputs about 0.10 ns worse
+# in setup at slow and about 0.13 ns better in hold at fast, so the stage
+# takes every input under 0.13 ns of setup, which leaves at least 0.03 ns
+# flat. The flow's extraction reads hold about 15 ps over the sign-off's on
+# these paths, so the floor keeps at least 0.05 ns of hold by the sign-off.
+export ECO_SETUP_BELOW = 0.13
+export ECO_HOLD_ABOVE = 0.115
+export ECO_HOLD_FLOOR = 0.065
