@@ -1165,12 +1165,93 @@ module shimla_sdt_lines_tb;
       final_checks(4'h1, 4'h1);
     endtask
 
+    // MARK QUEUE FILLED
+    // A run is 23 peaks, one a beat. The first misses a zone pair, the next four are accepted and the
+    // sixth is accepted after a missed zone. Their five zone writes hold back the cache refill, so the
+    // 17 peaks that follow wait for the tracker and fill its 16-entry mark queue. Sixteen of them lie
+    // before the next zone pair and are ignored, and the last lies past both zones and misses them.
+    // Whether a run fills the queue depends on the phase of the zone memory's slots, which the ports do
+    // not show, so the runs follow each other after QUEUE_SPACING and then QUEUE_SPACING + 1 beats, and
+    // one of the three meets the phase that fills it. The spacing also lets the resampler get through
+    // each run's crowded zones before the next run starts.
+    localparam int QUEUE_RUNS = 3;
+    localparam int QUEUE_FIRST_BEAT = 20;
+    localparam int QUEUE_RUN_PEAKS = 23;
+    localparam int QUEUE_RUN_ZONES = 10;
+    localparam int QUEUE_SPACING = 300;
+    localparam int QUEUE_WINDOW = 16;       // a quarter pixel
+    localparam int QUEUE_BASE = 10;         // residual between the peaks
+    localparam int QUEUE_PEAK = 150;
+
+    function automatic pixel_job queue_job(output bit [31:0] phase [ZONES], output bit [31:0] scale [ZONES]);
+      pixel_job job;
+      real position [ZONES];
+      int beat;
+      int used;
+      real spread;
+      job = new();
+      for (int x = 0; x < LINE_PIXELS; x++) job.line.pixel[x] = QUEUE_BASE;
+      beat = QUEUE_FIRST_BEAT;
+      for (int run = 0; run < QUEUE_RUNS; run++) begin
+        int zone;
+        real peak [QUEUE_RUN_PEAKS];
+        zone = QUEUE_RUN_ZONES * run;
+        for (int k = 0; k < QUEUE_RUN_PEAKS; k++) begin
+          peak[k] = 2 * (beat + k);
+          job.line.pixel[2 * (beat + k)] = QUEUE_PEAK;
+        end
+
+        // an eighth of a pixel off for every accepted zone
+        position[zone] = peak[0] - 1.0;
+        position[zone + 1] = peak[0] - 1.0;
+        for (int j = 0; j < 4; j++) position[zone + 2 + j] = peak[1 + j] + ((j % 2) ? -0.125 : 0.125);
+        position[zone + 6] = peak[5] - 1.0;
+        position[zone + 7] = peak[5] + 0.125;
+        position[zone + 8] = peak[QUEUE_RUN_PEAKS - 1] - 1.0;
+        position[zone + 9] = peak[QUEUE_RUN_PEAKS - 1] - 1.0;
+        beat += QUEUE_RUN_PEAKS + QUEUE_SPACING + run;
+      end
+
+      // the zones left over spread to the line's end, and each zone's nozzles stop short of the next zone
+      used = QUEUE_RUNS * QUEUE_RUN_ZONES;
+      spread = (LINE_PIXELS - ZONE_NOZZLES - 8 - position[used - 1]) / (ZONES - used);
+      for (int z = used; z < ZONES; z++) position[z] = position[used - 1] + spread * (z + 1 - used);
+      for (int z = 0; z < ZONES; z++) phase[z] = $rtoi(position[z] * 65536.0);
+      for (int z = 0; z < ZONES - 1; z++) scale[z] = (phase[z + 1] - phase[z]) / ZONE_NOZZLES;
+      scale[ZONES - 1] = 32'h0001_0000;
+      return job;
+    endfunction
+
+    // The table lies outside the supported range, where pix_ready may fall and the resampled values are
+    // free, so the deficit words are not compared and DEFICIT_ON is out of reach.
+    task automatic test_mark_queue();
+      bit [31:0] phase [ZONES];
+      bit [31:0] scale [ZONES];
+      pixel_job job;
+      minimum_checks = 500;
+      bring_up();
+      job = queue_job(phase, scale);
+      for (int h = 0; h < HEADS; h++) begin
+        ready_may_fall[h] = 1'b1;
+        load_config(h, 96, QUEUE_WINDOW, 2, 4, 32767, 0, 4);
+        for (int z = 0; z < ZONES; z++) begin
+          write_ok(h, WORD_ZONE + 2 * z, phase[z]);
+          write_ok(h, WORD_ZONE + 2 * z + 1, scale[z]);
+        end
+      end
+      start_heads(4'hF);
+      for (int h = 0; h < HEADS; h++) jobs[h].push_back(job);
+      settle_all();
+      final_checks(4'hF, 4'h0);
+    endtask
+
     task automatic run_test(string name);
       $display("test %s", name);
       watchdog_ns = 1_500_000;
       case (name)
         "short_cut": test_cut(SHORT_RESET);
         "edge_cut": test_cut(EDGE_RESET);
+        "mark_queue": test_mark_queue();
         default: fail({"unknown test ", name});
       endcase
     endtask
