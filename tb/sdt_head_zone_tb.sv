@@ -21,6 +21,19 @@ module sdt_head_zone_tb;
   localparam int DENSE_LOW = -40;           // residual spread of the dense lines
   localparam int DENSE_HIGH = 40;
   localparam int DRIFT_LINES = 16;
+  localparam int MISSING_LINES = 6;
+  localparam int MISSING_LOW = 3;           // marks left out in a row
+  localparam int MISSING_HIGH = 8;
+  localparam int COMB_LINES = 5;
+  localparam int COMB_START_LOW = 10;       // last zone without a mark
+  localparam int COMB_START_HIGH = 40;
+  localparam int DENSE_MISSING_LINES = 4;
+  localparam int DENSE_WINDOW_LOW = 16;     // 1/64 pixel
+  localparam int DENSE_WINDOW_HIGH = 128;
+  localparam int BLANK_MARGIN = 3;          // pixels from the end of a blank stretch to the next mark
+  localparam int SCALE_LOW = 32'h0000_F800; // 0.96875, the supported range
+  localparam int SCALE_HIGH = 32'h0001_0800;
+  localparam real PLACE_LIMIT = 8.0;        // pixels from n times the scale
 
   localparam logic [10:0] WORD_CTRL = 11'h000;
   localparam logic [10:0] WORD_STATUS = 11'h001;
@@ -416,6 +429,7 @@ module sdt_head_zone_tb;
   // One scale for the whole row, each zone within 1.5 pixels of 32z times it plus a common offset, and
   // each printed mark within 0.4 pixel of its zone's phase.
   real mark_position [ZONES];
+  real table_scale_nominal;
 
   task automatic range_table();
     real scale;
@@ -429,6 +443,7 @@ module sdt_head_zone_tb;
       table_scale[z] = $rtoi(scale * 65536.0 + 0.5);
       mark_position[z] = phase + random_real(-0.4, 0.4);
     end
+    table_scale_nominal = scale;
     $display("zone table: scale %.4f, offset %.2f pixels", scale, offset);
   endtask
 
@@ -506,6 +521,187 @@ module sdt_head_zone_tb;
     stop_and_drain("dense peaks");
     ready_must_hold = 1'b0;
     check_results("dense peaks");
+    $display("marks accepted %0d, zones missed %0d, pix_ready low for %0d cycles", head_model.model.mark_count,
+             head_model.model.miss_count, low_cycles);
+  endtask
+
+  // Results are defined only inside the supported range, so the zone states that the model ends with
+  // must still lie in it, or the test itself is void.
+  task automatic check_range(string what);
+    int outside;
+    string first_outside;
+    outside = 0;
+    for (int n = 0; n < NOZZLES; n++) begin
+      int zone;
+      int zone_phase;
+      int zone_scale;
+      real distance;
+      zone = n / ZONE_NOZZLES;
+      zone_phase = int'(head_model.model.phase[zone]);
+      zone_scale = int'(head_model.model.scale[zone]);
+      distance = (zone_phase + real'(n - ZONE_NOZZLES * zone) * zone_scale) / 65536.0 - n * table_scale_nominal;
+      if (distance < 0) distance = -distance;
+      if (zone_scale < SCALE_LOW || zone_scale > SCALE_HIGH || distance > PLACE_LIMIT) begin
+        if (outside == 0) first_outside = $sformatf("nozzle %0d, zone scale %.5f, %.2f pixels from its place", n,
+                                                    zone_scale / 65536.0, distance);
+        outside++;
+      end
+    end
+    check(outside == 0, $sformatf("%s: the zone table ended outside the supported range at %0d nozzles, first %s",
+                                  what, outside, first_outside));
+  endtask
+
+  // RUNS OF PEAKS AFTER MISSING MARKS
+  // Three to eight marks in a row are left out ahead of each run, so the zone counter lies that many
+  // zones behind when the run's peaks begin to arrive one a beat. Line n leaves 3 + n mod 6 marks out
+  // ahead of its first run and eight ahead of its second. KI 6 keeps the scales inside the supported
+  // range over the six lines.
+  task automatic test_peak_run_missing();
+    int runs;
+    for (int x = 0; x < LINE_PIXELS; x++) label[x] = 60;
+    range_table();
+    load_config(96, 128, 2, 6, 8, 4);
+    clear_deficits();
+    load_density();
+    load_zones();
+
+    ready_must_hold = 1'b1;
+    write_ok(WORD_CTRL, 32'd1);
+    runs = 0;
+    for (int line = 0; line < MISSING_LINES; line++) begin
+      bit [ZONES-1:0] missing;
+      int run_zone [$];
+      int run_length [$];
+      int gone;
+      int zone;
+      missing = '0;
+      gone = MISSING_LOW + line % (MISSING_HIGH - MISSING_LOW + 1);
+      zone = gone + random_between(0, 3);
+      while (zone <= 50) begin
+        run_zone.push_back(zone);
+        if (run_zone.size() == 1) run_length.push_back((line % 2) ? RUN_LENGTH_HIGH : RUN_LENGTH_LOW);
+        else run_length.push_back(random_between(RUN_LENGTH_LOW / 2, RUN_LENGTH_HIGH / 2) * 2);
+        for (int k = 1; k <= gone; k++) missing[zone - k] = 1'b1;
+
+        // The next gap starts past every mark that this run covers.
+        gone = (run_zone.size() == 1) ? MISSING_HIGH : random_between(MISSING_LOW, MISSING_HIGH);
+        zone += 3 + gone + random_between(0, 2);
+      end
+      noise(-5, 5);
+      add_marks(missing);
+      foreach (run_zone[i]) add_run($rtoi(mark_position[run_zone[i]] + 1000.5) - 1000 - 1, run_length[i]);
+      runs += run_zone.size();
+      line_queue.push_back(make_line());
+    end
+    $display("%0d runs of peaks after missing marks in %0d lines", runs, MISSING_LINES);
+    wait_lines("runs after missing marks");
+    check_line_times(0, "runs after missing marks");
+    stop_and_drain("runs after missing marks");
+    ready_must_hold = 1'b0;
+    check_results("runs after missing marks");
+    check_range("runs after missing marks");
+    $display("marks accepted %0d, zones missed %0d, pix_ready low for %0d cycles", head_model.model.mark_count,
+             head_model.model.miss_count, low_cycles);
+  endtask
+
+  // COMB FROM MID-LINE
+  // The marks of zones 0 to k are left out, k from 10 to 40. From one pixel before the mark of zone
+  // k + 1 to the line's end, even lines carry a peak on every second pixel and odd lines every mark.
+  // KI 6 keeps the scales inside the supported range.
+  task automatic test_comb_mid_line();
+    string starts;
+    for (int x = 0; x < LINE_PIXELS; x++) label[x] = 60;
+    range_table();
+    load_config(96, 128, 2, 6, 8, 4);
+    clear_deficits();
+    load_density();
+    load_zones();
+
+    ready_must_hold = 1'b1;
+    write_ok(WORD_CTRL, 32'd1);
+    starts = "";
+    for (int line = 0; line < COMB_LINES; line++) begin
+      bit [ZONES-1:0] missing;
+      int last_missing;
+      case (line)
+        0: last_missing = COMB_START_LOW;
+        2: last_missing = COMB_START_HIGH;
+        default: last_missing = random_between(COMB_START_LOW, COMB_START_HIGH);
+      endcase
+      missing = '0;
+      for (int z = 0; z <= last_missing; z++) missing[z] = 1'b1;
+      noise(-5, 5);
+      add_marks(missing);
+      if (line % 2 == 0) begin
+        int first;
+        first = $rtoi(mark_position[last_missing + 1] + 1000.5) - 1000 - 1;
+        add_run(first, LINE_PIXELS - first);
+        starts = {starts, $sformatf(" peaks from zone %0d", last_missing + 1)};
+      end else begin
+        starts = {starts, $sformatf(" marks from zone %0d", last_missing + 1)};
+      end
+      line_queue.push_back(make_line());
+    end
+    $display("comb lines:%s", starts);
+    wait_lines("comb from mid-line");
+    check_line_times(0, "comb from mid-line");
+    stop_and_drain("comb from mid-line");
+    ready_must_hold = 1'b0;
+    check_results("comb from mid-line");
+    check_range("comb from mid-line");
+    $display("marks accepted %0d, zones missed %0d, pix_ready low for %0d cycles", head_model.model.mark_count,
+             head_model.model.miss_count, low_cycles);
+  endtask
+
+  // DENSE PEAKS WITH MARKS MISSING
+  // Dense random labels under a low threshold put a peak on nearly every beat. Groups of three to eight
+  // marks in a row are left out where the label is blank, so the dense peaks resume with the zone
+  // counter that many zones behind. The capture window is random, and KI 8 keeps the scales of zones
+  // that take random peaks inside the supported range.
+  task automatic test_dense_missing();
+    int window;
+    for (int x = 0; x < LINE_PIXELS; x++) label[x] = random_between(40, 100);
+    range_table();
+    window = random_between(DENSE_WINDOW_LOW, DENSE_WINDOW_HIGH);
+    load_config(DENSE_THRESHOLD, window, 2, 8, 8, 4);
+    clear_deficits();
+    load_density();
+    load_zones();
+
+    ready_must_hold = 1'b1;
+    write_ok(WORD_CTRL, 32'd1);
+    for (int line = 0; line < DENSE_MISSING_LINES; line++) begin
+      bit [ZONES-1:0] missing;
+      bit blank [LINE_PIXELS];
+      int zone;
+      missing = '0;
+      for (int x = 0; x < LINE_PIXELS; x++) blank[x] = 1'b0;
+      zone = random_between(0, 4);
+      while (zone < ZONES) begin
+        int gone;
+        int first;
+        int last;
+        gone = random_between(MISSING_LOW, MISSING_HIGH);
+        if (zone + gone >= ZONES) break;
+        for (int z = zone; z < zone + gone; z++) missing[z] = 1'b1;
+        first = $rtoi(mark_position[zone] + 1000.5) - 1000 - BLANK_MARGIN;
+        last = $rtoi(mark_position[zone + gone] + 1000.5) - 1000 - BLANK_MARGIN;
+        for (int x = first; x <= last; x++) if (x >= 0) blank[x] = 1'b1;
+        zone += gone + random_between(1, 4);
+      end
+      noise(DENSE_LOW, DENSE_HIGH);
+      for (int x = line % 2; x < LINE_PIXELS; x += 2) residual[x] = random_between(DENSE_THRESHOLD, 90);
+      for (int x = 0; x < LINE_PIXELS; x++) if (blank[x]) residual[x] = random_between(-5, 5);
+      add_marks(missing);
+      line_queue.push_back(make_line());
+    end
+    $display("%0d dense lines with marks missing, capture window %0d", DENSE_MISSING_LINES, window);
+    wait_lines("dense peaks, marks missing");
+    check_line_times(0, "dense peaks, marks missing");
+    stop_and_drain("dense peaks, marks missing");
+    ready_must_hold = 1'b0;
+    check_results("dense peaks, marks missing");
+    check_range("dense peaks, marks missing");
     $display("marks accepted %0d, zones missed %0d, pix_ready low for %0d cycles", head_model.model.mark_count,
              head_model.model.miss_count, low_cycles);
   endtask
@@ -667,6 +863,9 @@ module sdt_head_zone_tb;
     start_up();
     case (test_name)
       "peak_run": test_peak_run();
+      "peak_run_missing": test_peak_run_missing();
+      "comb_mid_line": test_comb_mid_line();
+      "dense_missing": test_dense_missing();
       "off_range_left": test_off_range_left();
       "off_range_reverse": test_off_range_reverse();
       "off_range_ahead": test_off_range_ahead();
