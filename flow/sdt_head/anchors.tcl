@@ -163,6 +163,7 @@ proc anchor_pin_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set pixel_count 0
+set pixel_registers {}
 set column [expr {round(17.28 * $anchor_dbu)}]
 foreach inst [$anchor_block getInsts] {
   set name [$inst getName]
@@ -183,10 +184,35 @@ foreach inst [$anchor_block getInsts] {
   }
   set x [expr {[$anchor_core xMin] + ($kind eq "skid" ? 0.5 : 1.5) * $column}]
   anchor_place $inst $x [anchor_pin_y $port]
+  lappend pixel_registers $inst
   incr pixel_count
+}
+
+# A gate that drives one of these registers' data pins alone goes beside the
+# register. Placed for its other inputs, such a gate can sit far inside the
+# core, and the pixel path then runs out to it and back: pix_valid to
+# main_valid, through a gate 260 um away, missed by 0.3 ps at 135 MHz.
+set gate_count 0
+foreach inst $pixel_registers {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set gate {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || [anchor_is_register $gate] || [[$gate getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  anchor_place $gate [expr {[$box xMax] + [[$gate getMaster] getWidth] / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr gate_count
 }
 if {$pixel_count != 37} {
   utl::error FLW 954 "Anchored $pixel_count registers of the pixel input, not 37."
 }
 utl::info FLW 955 "Anchored $anchored SRAM output registers, with $::anchor_unbuffered buffers and inverters taken out before them,\
-  and $pixel_count pixel input registers."
+  and $pixel_count pixel input registers, $gate_count of them with the gate that drives their data."
