@@ -539,10 +539,12 @@ levels.
        ready, so it took every other peak, updates came late and
        ``pix_ready`` fell.
      - The tracker needs only the two zones that the next mark compares and
-       caches six. Runs after three or more missing marks still queue marks
-       (plan, Known limits).
-     - ``sdt_head_zone_tb`` peak_run; the tracker's ``update_deadline``
-       assertion in every bench run
+       caches six, and steps over pairs of zones that every later mark must
+       miss while no mark waits. A line with no accepted mark by zone 63
+       still queues marks under a long run of peaks (plan, Known limits).
+     - ``sdt_head_zone_tb`` peak_run, peak_run_missing, comb_mid_line,
+       dense_missing; the tracker's ``update_deadline`` assertion in every
+       bench run
    * - F2
      - serious
      - A zone table outside the supported range (a zone left of pixel 0, a

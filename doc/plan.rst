@@ -174,6 +174,16 @@ The testbench asserts for every mark that the update reaches the zone
 registers within 18 cycles of cycle 0, and that every nozzle of the zone in
 that line is placed with the new state.
 
+The tracker keeps six zones in flops, ahead of the zone counter, and a mark
+is decided against the two that it can meet. A zone counter that lags the
+marks would need two zones a cycle from the SRAM under a run of peaks, so
+the cache also steps over pairs of zones while no mark waits. A pair goes
+once every later mark of the line must lie past both zones: beat b completes
+pixels 2b - 1 and 2b, so no later mark lies before the next beat's first
+pixel less the capture window. A count of stepped pairs stands for them, and
+each later mark misses one pair without a zone read, which is what the rules
+give for it.
+
 Scale, wander and the residual window
 -------------------------------------
 
@@ -936,17 +946,15 @@ Known limits
 These were found by unit simulation and by reading the RTL. None changes a
 result inside the supported range.
 
-* The tracker takes one mark a cycle while the zones that the marks compare
-  are cached, and moves its zone counter only when a mark is decided. After
-  three or more missing marks in a row, a run of peaks on every second
-  pixel, or a comb that lasts from mid-line to the line's end, the marks
-  queue up while the counter catches up: updates then come up to 64 cycles
-  after their token, ``track_hold`` stops the residual beats and
-  ``pix_ready`` falls for up to about 220 cycles. Results stay exact, but
-  the line can stretch and the 18-cycle update bound is missed. A cache that
-  steps over zones left behind while no mark waits removes this, but it also
-  ends the last decision of a line before the resampler, which the locked
-  bench's test against DRAINED does not allow.
+* The tracker steps over cached zones only in a line that has accepted a
+  mark by the time the pixel stream passes zone 63. A line without one, for
+  example one with every mark missing, or with a comb that starts past about
+  zone 42, is decided from zone 0 one mark at a time, so a run of about 13 or
+  more peaks on every second pixel past zone 63 queues marks there:
+  ``pix_ready`` falls for up to about 27 cycles at a time and updates come
+  late, with exact results. Stepping in such lines too ends their last
+  decision before the resampler, which the locked bench's test against
+  DRAINED does not allow.
 * The deadline argument of the zone loop assumes a steady pixel stream. With
   ``pix_valid`` pauses a mark can lie up to the capture window plus 1.5
   pixels past a nozzle's last tap, so the resampler waits for the tracker's
@@ -1437,17 +1445,17 @@ Release 1.4 is revision 4 on new layouts of both levels, with release
 1.3's floorplan, flow, speed grade and top ECO stage. The RTL changes mend
 five faults (design review, F1 to F5):
 
-* The zone tracker takes one mark a cycle (Known limits gives what is
-  left).
+* The zone tracker takes one mark a cycle, and steps over zones that the
+  marks have left behind (Known limits gives what is left).
 * The resampler takes every line whole, whatever the zone table.
 * BIST sets done and the result with busy's clearing.
 * The AHB-Lite port sees the core's reset through ``sdt_sync_clear``.
 * The registers that steer an SRAM take the core reset through
   ``sdt_reset_clocked`` (Resets).
 
-The benches are those of release 1.3, with two added beside them,
-``sdt_head_zone_tb`` and ``shimla_sdt_bist_tb``, which the sign-off runs
-with each level's own.
+The benches are those of release 1.3, with three added beside them,
+``sdt_head_zone_tb``, ``shimla_sdt_bist_tb`` and ``shimla_sdt_lines_tb``,
+which the sign-off runs with each level's own.
 
 Revisions
 ---------
