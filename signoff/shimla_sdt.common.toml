@@ -180,8 +180,9 @@ files = ["tb/shimla_sdt_bist_tb.sv"]
 plusargs = ["+test=bist_done", "+test=refused_memory"]
 
 # Head 0's line cut by a core reset pulse, one that a clk edge samples and one between two edges, then
-# the lost events raised again; and every head's mark queue filled to its depth on a crowded zone table.
+# the lost events raised again; every head's mark queue filled to its depth on a crowded zone table; and
+# combs that start mid-line with a peak on every second pixel, which must leave pix_ready at 1.
 [[extra_bench]]
 top = "shimla_sdt_lines_tb"
 files = ["tb/sdt_model_pkg.sv", "tb/shimla_sdt_lines_tb.sv"]
-plusargs = ["+test=edge_cut", "+test=short_cut", "+test=mark_queue"]
+plusargs = ["+test=edge_cut", "+test=short_cut", "+test=mark_queue", "+test=late_comb"]

@@ -1245,6 +1245,29 @@ module shimla_sdt_lines_tb;
       final_checks(4'hF, 4'h0);
     endtask
 
+    // COMB FROM MID-LINE
+    // Each head's marks start at a zone of its own, and from that mark on a peak sits on every second
+    // pixel to the line's end. The zone counter has to cover the zones without marks before the peaks
+    // come one a beat, and pix_ready must stay 1 inside the supported range.
+    task automatic test_late_comb();
+      int first_zone [HEADS] = '{12, 20, 28, 36};
+      minimum_checks = 2000;
+      bring_up();
+      for (int h = 0; h < HEADS; h++) begin
+        int first_pixel;
+        scene[h] = new();
+        for (int z = 0; z < first_zone[h]; z++) scene[h].missing[z] = 1'b1;
+        first_pixel = $rtoi(scene[h].nozzle_position(ZONE_NOZZLES * first_zone[h]) + 0.5);
+        for (int x = first_pixel; x < LINE_PIXELS - 1; x += 2) scene[h].stray_pixel.push_back(x);
+        load_config(h, 96, 128, 2, 6, 150, 60, 4);
+        load_tables(h);
+      end
+      start_heads(4'hF);
+      for (int h = 0; h < HEADS; h++) queue_lines(h, 2);
+      settle_all();
+      final_checks(4'hF, 4'hF);
+    endtask
+
     task automatic run_test(string name);
       $display("test %s", name);
       watchdog_ns = 1_500_000;
@@ -1252,6 +1275,7 @@ module shimla_sdt_lines_tb;
         "short_cut": test_cut(SHORT_RESET);
         "edge_cut": test_cut(EDGE_RESET);
         "mark_queue": test_mark_queue();
+        "late_comb": test_late_comb();
         default: fail({"unknown test ", name});
       endcase
     endtask
