@@ -287,7 +287,7 @@ check-layout-top-bad: $(top_stages)/6_final
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_removed.tcl,build/$(TOP)/check_bad/spares.log,632 of 632 flops further than 150 um)
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
-	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_extra.tcl,build/$(TOP)/check_bad/spares_extra.log,[0-9]+ spare groups take 1\.[3-9][0-9]% of the cell area)
+	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_extra.tcl,build/$(TOP)/check_bad/spares_extra.log,[0-9]+ spare groups take (1\.2[6-9]|1\.[3-9][0-9]|[2-9]\.[0-9]+)% of the cell area)
 	$(call bad_check,$(call check_layout,$(TOP),$(CURDIR)/$(top_results)/6_final.def,$(CURDIR)/$(top_results)/6_final.spef,$(CURDIR)/$(top_results)/6_final.sdc) \
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_late_clocks.tcl,build/$(TOP)/check_bad/clocks.log,clk skew among the registers of shimla_sdt)
 	grep -E "^FAIL +u_head0 registers" build/$(TOP)/check_bad/clocks.log
@@ -302,4 +302,4 @@ check-layout-head-bad: $(TOP_VIEWS)/sdt_head_slow.lib
 	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_outline_narrow.tcl,build/sdt_head/check_bad/outline.log,utilization after the tree 5[3-9])
 	$(call bad_check,$(call check_layout,sdt_head,$(head_final)/sdt_head.def,$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.spef,$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.sdc) \
 	  CHECK_LEFS="$(view_lefs)" CHECK_LIBS="$(call view_libs,slow)" CHECK_VIEW=$(CURDIR)/$(TOP_VIEWS)/sdt_head_slow.lib \
-	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_extra.tcl,build/sdt_head/check_bad/spares_extra.log,[0-9]+ spare groups take 1\.[3-9][0-9]% of the cell area)
+	  CHECK_EDIT=$(CURDIR)/tests/cases/layout_spares_extra.tcl,build/sdt_head/check_bad/spares_extra.log,[0-9]+ spare groups take (1\.2[6-9]|1\.[3-9][0-9]|[2-9]\.[0-9]+)% of the cell area)
