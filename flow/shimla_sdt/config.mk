@@ -97,13 +97,17 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
 # On the routed database, the pixel inputs that the top's hold repair left
-# short of setup at 135 MHz, with hold to spare at fast, each give up one
-# hold buffer (eco.tcl). The bounds are the flow's own extraction's, through
-# the partition's views. Flat timing reads these inputs about 0.10 ns worse
-# in setup at slow and about 0.13 ns better in hold at fast, so the stage
-# takes every input under 0.13 ns of setup, which leaves at least 0.03 ns
-# flat. The flow's extraction reads hold about 15 ps over the sign-off's on
-# these paths, so the floor keeps at least 0.05 ns of hold by the sign-off.
+# short of setup at 135 MHz give up hold buffers, one an input each round
+# (eco.tcl). The bounds are the flow's own extraction's, through the
+# partition's views. Flat timing reads these inputs 0.09 to 0.12 ns worse in
+# setup at slow and 0.13 to 0.16 ns better in hold at fast, because it counts
+# the port budgets from the mean arrival of every register and the views
+# from the top's own, which arrive about 0.15 ns earlier at slow. So the
+# stage takes every input under 0.13 ns of setup, for about 0.01 ns flat. A buffer is
+# worth up to 0.05 ns of hold, and the floor of 0.03 ns keeps about 0.015 ns
+# by the sign-off, which counts hold 15 ps under the flow here; flat timing
+# reads over 0.2 ns on these inputs.
+export ECO_ROUNDS = 3
 export ECO_SETUP_BELOW = 0.13
-export ECO_HOLD_ABOVE = 0.115
-export ECO_HOLD_FLOOR = 0.065
+export ECO_HOLD_ABOVE = 0.08
+export ECO_HOLD_FLOOR = 0.03

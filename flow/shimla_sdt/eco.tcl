@@ -6,14 +6,14 @@
 # the sign-off's timing at 135 MHz missed by 0.001 ns on pix2_data[14],
 # behind four such buffers, with +0.143 ns of hold at fast.
 #
-# This stage takes one hold buffer out of each pixel input whose setup
-# slack at slow is under ECO_SETUP_BELOW and whose hold slack at fast is
-# over ECO_HOLD_ABOVE, both by the flow's own extraction of the routed
-# wires: the hold buffer inside the row furthest from the port. Decap and
-# fill cells take the buffer's place, the nets
-# that changed are routed again, and the stage stops with an error if any
-# of those inputs ends with less hold than ECO_HOLD_FLOOR, or with less
-# setup slack than before.
+# Each round of this stage takes one hold buffer out of each pixel input
+# whose setup slack at slow is under ECO_SETUP_BELOW and whose hold slack at
+# fast is over ECO_HOLD_ABOVE, both by the flow's own extraction of the
+# routed wires: the hold buffer inside the row furthest from the port. Decap
+# and fill cells take the buffer's place, the nets that changed are routed
+# again, and the stage stops with an error if any of those inputs ends with
+# less hold than ECO_HOLD_FLOOR, or with less setup slack than before. The
+# next round, up to ECO_ROUNDS, starts from that extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -77,28 +77,31 @@ if {[llength $ports] != 72} {
   error "ECO: [llength $ports] pixel inputs found, 72 expected"
 }
 
-set chosen {}
-foreach port [lsort -dictionary $ports] {
-  set chain [eco_chain $port]
-  # Only a hold buffer inside the row can go: the first keeps the port's own
-  # net, and the resizer keeps the last, which drives the partition's pin.
-  set holds {}
-  foreach inst [lrange $chain 1 end-1] {
-    if {[string match hold* [$inst getName]]} { lappend holds $inst }
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set chosen {}
+  foreach port [lsort -dictionary $ports] {
+    set chain [eco_chain $port]
+    # Only a hold buffer inside the row can go: the first keeps the port's own
+    # net, and the resizer keeps the last, which drives the partition's pin.
+    set holds {}
+    foreach inst [lrange $chain 1 end-1] {
+      if {[string match hold* [$inst getName]]} { lappend holds $inst }
+    }
+    utl::info FLW 969 "ECO: $port drives [llength $chain] buffers in a row, [llength $holds] hold buffers inside it"
+    if {$holds eq {}} { continue }
+    set pin [[lindex $chain 0] getName]/A
+    set setup [eco_slack $pin max]
+    set hold [eco_slack $pin min]
+    if {$setup < $setup_below && $hold > $hold_above} {
+      set names [lreverse [lmap inst $holds { $inst getName }]]
+      lappend chosen [list $port $setup $hold $names $pin]
+    }
   }
-  utl::info FLW 969 "ECO: $port drives [llength $chain] buffers in a row, [llength $holds] hold buffers inside it"
-  if {$holds eq {}} { continue }
-  set pin [[lindex $chain 0] getName]/A
-  set setup [eco_slack $pin max]
-  set hold [eco_slack $pin min]
-  if {$setup < $setup_below && $hold > $hold_above} {
-    set names [lreverse [lmap inst $holds { $inst getName }]]
-    lappend chosen [list $port $setup $hold $names $pin]
-  }
-}
-utl::info FLW 970 "ECO: [llength $chosen] of [llength $ports] pixel inputs under $setup_below ns setup with over $hold_above ns hold"
+  utl::info FLW 970 "ECO round $round: [llength $chosen] of [llength $ports] pixel inputs under $setup_below ns setup with over $hold_above ns hold"
 
-if {$chosen ne {}} {
+  if {$chosen eq {}} {
+    break
+  }
   set db [ord::get_db]
   set fillers [lmap name {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1} { $db findMaster $name }]
   global_route -start_incremental
