@@ -70,7 +70,7 @@ that the block reads meets a buffer beside its pin.
 Speed grades
 ------------
 
-Release 1.3 is one layout and one GDS for two grades of the chip: 115 MHz
+Since release 1.3, one layout and one GDS serve two grades of the chip: 115 MHz
 (8.695 ns), the main sign-off, and 135 MHz (7.407 ns), both at the slow
 corner (1.08 V, 125 C). Only ``clk`` changes, in the func, capture and
 mbist modes; scan shift stays at 25 MHz, ``hclk`` at 100 MHz and ``tck`` at
@@ -107,12 +107,12 @@ does: ``shimla_sdt_<mode>.sdc`` at 115 MHz and ``shimla_sdt_g135_<mode>.sdc``
 at 135 MHz, and the same for the partition. The chip must pick one set per
 grade. At 135 MHz the pixel receiver has no more margin than at 115 MHz in
 its own 5.65 ns, and inside the block the pixel inputs are what limits the
-grade: flat timing of the release 1.3 layouts leaves +0.035 ns at slow
-(``runs/speed_grade.rst``).
+grade: flat timing of the release 1.4 layouts leaves +0.017 ns at slow
+(``runs/release_1.4.rst``).
 
 Power on the workload at the typical corner, by the sign-off: the
-partition 20.98 mW at 115 MHz and 24.43 mW at 135 MHz; the chip 86.84 mW
-and 100.97 mW.
+partition 21.23 mW at 115 MHz and 24.71 mW at 135 MHz; the chip 88.11 mW
+and 102.47 mW.
 
 Changes since release 1.2: the deficit and density SRAMs take their clock
 about 0.4 to 0.5 ns before the registers on their outputs (useful skew by
@@ -120,8 +120,9 @@ design in the partition's tree), those registers and the pixel input's
 registers sit beside their pins, the top's clock balance reads the
 registers' insertion from the partition's view, hold at the top is
 repaired with buffers, the partition's layout keeps 0.15 ns of margin on
-its pixel paths, and an ECO stage on the routed top takes one hold buffer
-out of each pixel input that is short of setup with hold to spare. The function, the outline, the pins and the taps
+its pixel paths, and an ECO stage on the routed top takes hold buffers
+out of the pixel inputs that are short of setup with hold to spare. The
+function, the outline, the pins and the taps
 are release 1.2's; every layer of both levels changes.
 
 Clocks and resets

@@ -240,3 +240,169 @@ and their bad cases passed.
 Not run: ``make release`` (at a release only the locked benches count, and
 by those the top's control draw reads 12 of 20), ``make baseline``, and
 the mask comparison against release 1.3's GDS, which no clone here holds.
+
+Zone stepping and the third build
+---------------------------------
+
+The tracker of 9dde787 steps its cache over a pair of zones while no mark
+waits, once every later mark of the line must lie past both (the next
+beat's first pixel less the capture window, rounded up to whole pixels),
+and decides each later mark against a stepped pair without a zone read
+(rule 5: both zones missed). In a line that has accepted no mark by the
+time the stream passes zone 63 the stepped pairs are handed back and the
+rest of the line is decided from the counter, which keeps the locked
+bench's marks test as it was: its sweep of BIST starts read 12 refused, 3
+before one ran (with the hand-back left out: 0 refused, BENCH FAIL). The
+change adds 7 flops and about 300 cells; synthesis at 7.407 ns read
+−0.11 ns against −0.12 ns before, on the same ``pix_ready`` port path.
+
+New tests, each run on release 1.4's first tracker and on this one, in the
+simulator (seed 1; the zone bench's also on seeds 1 to 16 and in
+Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First tracker
+     - Stepping tracker
+   * - ``sdt_head_zone_tb`` peak_run_missing
+     - ``update_deadline`` fires 28 times
+     - pass
+   * - ``sdt_head_zone_tb`` comb_mid_line
+     - ``pix_ready`` low from line 0, beat 200; 114 errors
+     - pass
+   * - ``sdt_head_zone_tb`` dense_missing
+     - ``pix_ready`` low at line 2, beat 471; 10 errors
+     - pass
+   * - ``shimla_sdt_lines_tb`` late_comb
+     - ``pix_ready`` low, 200 errors
+     - pass
+   * - ``shimla_sdt_lines_tb`` mark_queue
+     - pass
+     - pass
+
+mark_queue fills every head's mark queue to its 16 entries (a crowded zone
+table outside the range, where zone writes hold back the cache refill under
+a run of peaks) and catches a copy of the tracker whose queue count's top
+bit is stuck at 0 in head 2, on both trackers. late_comb also catches the
+stepping tracker with its hand-back condition at zone 63 inverted in head
+0. A private stimulus of the partition (not in the repository: runs after
+three to eight missing marks, combs from zone 10 to 40, dense labels with
+30% of the marks missing, random mixes) passed 64 of 64 runs at ``TAPS``
+2 and 24 of 24 at ``TAPS`` 6, against 15 of 32 and 8 of 16 before. What
+it still finds: with every mark missing and about 45 peaks one a beat past
+zone 63, ``pix_ready`` is low for 160 cycles over two lines (27 at most at
+a time), as before the change, because such a line is handed back.
+
+The partition laid out on this RTL (clean clone at 9dde787) missed 135 MHz
+at sign-off by 0.3 ps on ``pix_valid`` to ``u_pixel_in.main_valid``. The
+gate that drives the register's data (``remap15746``, a nand2 that also
+takes the front end's ready) sat 260 um east of the register, which the
+anchors put beside the pin, so the path ran out and back. The anchors now
+also place the gate that drives an anchored pixel register's data alone
+beside it (19 of the 37; ebde51b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition at 7.407 ns
+     - Flow, worst setup
+     - Sign-off ``--only slack``, setup / hold
+   * - stepping tracker
+     - −0.105 ns, ``pix_valid`` to ``main_valid``
+     - −0.0003 / +0.057 ns
+   * - with the data gates anchored
+     - −0.148 ns (``scan_en`` into the density SRAM, a shift path that the
+       sign-off times at 40 ns)
+     - +0.096 / +0.051 ns
+
+The top's ECO stage on release 1.4's second build had left
+``pix0_data[5]`` alone: the views read 0.101 ns of setup, just over its
+bound of 0.10, and flat timing −0.002 ns. On that build flat timing read
+the pixel inputs 0.086 to 0.10 ns worse in setup at slow and about 0.13 ns
+better in hold at fast than the flow's timing through the partition's
+views. The stage now takes every input under 0.13 ns with over 0.115 ns of
+hold, down to a floor of 0.065 ns (afeb077). Rerun on that build it took 45
+inputs and flat timing at 135 MHz read +0.044 ns setup and +0.069 ns hold
+(flow extraction). On the third build's views it took 70 of 72.
+
+On the third build (clean clone at 41c0bc1) flat timing at 135 MHz read
+−0.091 ns at slow (TNS −0.343 ns) on ``pix1_data[2]`` into
+``u_head1/u_pixel_in.skid_data[2]``, with 14 pixel inputs under 0, and
+0.24 ns or more of flat hold at fast on each of them. The budgets count
+from the register that the sign-off's ``at_mean_arrival`` picks: in the
+top's own session (the views) ``u_event_merge.out_data1[5]``, at 2.141 ns
+at slow, and in the flat session a register of ``u_head1`` at 2.298 ns. The
+ECO stage therefore works in rounds now (6c3ce11): each takes one more hold
+buffer out of every input still under 0.13 ns of setup by the views with
+over 0.08 ns of hold, floor 0.03 ns, for up to three rounds.
+
+In a copy of the third build's folder the top was laid out again from its
+floorplan; its database before the ECO stage equalled the third build's
+byte for byte. Round 1 took a buffer out of 72 inputs, round 2 out of 23,
+and round 3 found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - Mutants (all, control)
+   * - ``sdt_head``
+     - SIGNOFF PASS, 29 passed
+     - +1.384 ns
+     - +0.051 ns
+     - 21.23 mW
+     - 27 of 30, 17 of 20
+   * - ``sdt_head-g135``
+     - SIGNOFF PASS, 29 passed
+     - +0.096 ns
+     - +0.051 ns
+     - 24.71 mW
+     - 27 of 30, 17 of 20
+   * - ``shimla_sdt``
+     - SIGNOFF PASS, 30 passed
+     - +1.410 ns
+     - +0.044 ns
+     - 88.11 mW
+     - 27 of 30, 15 of 20
+   * - ``shimla_sdt-g135``
+     - SIGNOFF PASS, 30 passed
+     - +0.122 ns
+     - +0.044 ns
+     - 102.47 mW
+     - 27 of 30, 15 of 20
+
+The partitions' whole runs ran in the third build's clean clone, the tops'
+in the fourth, all with ``--record``, two at a time. By the locked benches
+alone the draws read 26 of 30 and 16 of 20 (partition) and 27 of 30 and 13
+of 20 (top); at a release only those count, so the top's control draw would
+miss its bar of 14 there. ``make release`` was not run.
+
+``make flat-timing-top``, from the sign-off's netlists and extraction::
+
+    main   func_slow      worst slack max 1.305 tns max 0.000 worst slack min 0.178 tns min 0.000
+    main   func_fast      worst slack max 2.171 tns max 0.000 worst slack min 0.051 tns min 0.000
+    g135   func_slow      worst slack max 0.017 tns max 0.000 worst slack min 0.178 tns min 0.000
+    g135   func_fast      worst slack max 0.883 tns max 0.000 worst slack min 0.051 tns min 0.000
+
+Capture and mbist read the same as func, shift far more; the verdict's bad
+case failed as it must. ``make check-layout-head`` failed on utilisation
+after the tree alone, 53.04% against 51.5% to 52.5% (partition unchanged
+since the third build); its bad cases failed as they must. In the fourth
+build every layout and floorplan check of the top and its bad cases, the
+mask, SRAM-reset and raw-reset checks and their bad cases, the scan shift
+(18 and 76 chains, longest 370), four-state and BIST simulations of the
+routed netlists and the BIST run with the routed delays at both periods
+passed, and their bad cases failed. With eight spare groups at the top the
+spare-area bad case read 1.26%, which the check failed but its pattern did
+not match; the pattern now takes any figure over the bound (41c0bc1).
+The layout reports and the hand-off set of both levels and their bad
+cases passed in the fourth build.
+
+Not run: ``make release``, ``make baseline``, and the mask comparison
+against release 1.3's GDS, which no clone here holds.

@@ -45,3 +45,10 @@ trial-shimla_sdt-r4b,2026-12-25,33682b6,GDS,0.05,0.00,,,,,"top on that partition
 signoff-record,2026-12-25,fa2cef4,sign-off,0.057,0.00,0.053,,0,679525,"first release 1.4 build, clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed); the tops passed every group through lvs but control mutants and were not completed (runs/release_1.4.rst)"
 signoff-record,2026-12-25,f48f483,sign-off,0.145,0.00,0.046,,0,682500,"second release 1.4 build (short reset pulse mended), clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed), 21.05 and 24.51 mW; utilisation 52.84%"
 signoff-record,2026-12-25,f48f483,sign-off,1.383,0.00,0.048,,0,,"same build; shimla_sdt SIGNOFF OPEN (29 passed, open: control mutants 13 of 20), 87.33 mW, IR 0.20%; flat timing 115 MHz +1.286 / +0.046 ns, 135 MHz -0.002 / +0.046 ns"
+eco-shimla_sdt-bounds,2026-12-25,afeb077,GDS,0.044,0.00,0.069,,,,"second build's top with the ECO at 0.13 / 0.115 ns: 45 pixel inputs; flat timing from the flow's extraction at 135 MHz"
+trial-sdt_head-step,2026-12-25,9dde787,GDS,-0.0003,-0.0003,0.057,,,,"stepping tracker, clean clone; sign-off --only slack at 135 MHz misses on pix_valid to u_pixel_in.main_valid through a gate 260 um away"
+trial-sdt_head-gates,2026-12-25,ebde51b,GDS,0.096,0.00,0.051,,,,"data gates of the anchored pixel registers beside them (19 of 37); sign-off --only slack at 135 MHz"
+signoff-record,2026-12-25,41c0bc1,sign-off,0.096,0.00,0.051,,0,686515,"third build, clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed), 21.23 and 24.71 mW, mutants 27 of 30 and 17 of 20; utilisation 53.04%"
+flat-shimla_sdt,2026-12-25,41c0bc1,flat timing,-0.091,-0.343,0.051,,,,"third build's top (ECO took one buffer from 70 inputs): 14 pixel inputs under 0 at 135 MHz, flat hold 0.24 ns or more on each"
+signoff-record,2026-12-25,6c3ce11,sign-off,1.410,0.00,0.044,,0,82221,"fourth build (third build's folder, top again from its floorplan, ECO in rounds: 95 buffers from 72 inputs); shimla_sdt SIGNOFF PASS (30 passed), 88.11 mW, IR 0.19%, mutants 27 of 30 and 15 of 20"
+signoff-record,2026-12-25,6c3ce11,sign-off,0.122,0.00,0.044,,0,82221,"same build; shimla_sdt-g135 SIGNOFF PASS (30 passed), 102.47 mW, IR 0.22%; flat timing 115 MHz +1.305 / +0.051 ns, 135 MHz +0.017 / +0.051 ns"

@@ -30,69 +30,69 @@ head for good; BIST set done 32 cycles before it cleared busy; the core
 reset reached the AHB-Lite port's state machine without an `hclk` flop;
 and the core reset moved SRAM addresses and data in the instant it dropped
 their enables. Each has a test or check that fails on release 1.3 and
-passes here. The last mend first left a reset pulse shorter than a clock
-period able to put the core's two reset copies out of step; a test found
-it and the reset design now covers it (`runs/release_1.4.rst`).
+passes here. The tracker now also steps its zone cache over zones that the
+marks have left behind, so missing marks before a run of peaks and combs
+that start mid-line keep `pix_ready` at 1 as well; new zone-bench tests fail
+on the tracker without stepping and pass on this one.
 
 In a clean clone with the locked limits beside it and an empty `build/`,
-the steps of `make signoff SIGNOFF_FLAGS=--record` ran on the layouts of
-commit f48f483 (later commits change documents, pending rows and records
-alone), the whole runs two at a time, each grade's top after its partition:
+on commit 41c0bc1, the partition was laid out and its whole runs ran with
+`--record`; the top's ECO stage then changed (6c3ce11), and in a copy of
+that build the top was laid out again from its floorplan (its database
+before the ECO equal to the first, byte for byte) and its whole runs ran
+with `--record`, two at a time, each grade's top after its partition
+(later commits change documents, pending rows, pictures and records alone):
 
 | Configuration | Verdict | Setup, slow | Hold, fast | Power |
 | --- | --- | --- | --- | --- |
-| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.433 ns | +0.046 ns | 21.05 mW (guard 21.8, aim 27.4) |
-| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.145 ns | +0.046 ns | 24.51 mW (aim 25.6) |
-| `shimla_sdt` (115 MHz) | SIGNOFF OPEN, 29 passed, open: mutants | +1.383 ns | +0.048 ns | 87.33 mW (guard 90.2, aim 113) |
-| `shimla_sdt-g135` (135 MHz) | SIGNOFF OPEN, 29 passed, open: mutants | +0.095 ns | +0.048 ns | 101.55 mW (aim 106) |
+| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.384 ns | +0.051 ns | 21.23 mW (guard 21.8, aim 27.4) |
+| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.096 ns | +0.051 ns | 24.71 mW (aim 25.6) |
+| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.410 ns | +0.044 ns | 88.11 mW (guard 90.2, aim 113) |
+| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.122 ns | +0.044 ns | 102.47 mW (aim 106) |
 
 Flat timing (`make flat-timing-top`, from the sign-off's netlists and
-extraction): +1.286 ns setup and +0.046 ns hold at 115 MHz in every mode;
-at 135 MHz +0.046 ns hold, and −0.002 ns setup at slow in func, capture
-and mbist on `pix0_data[5]` into head 0's pixel register, an input that the
-top's ECO stage left alone (Open on main). The partition's utilisation
-after the tree is 52.84% (`make check-layout-head`).
+extraction), every mode: +1.305 ns setup and +0.051 ns hold at 115 MHz,
++0.017 ns and +0.051 ns at 135 MHz. The top's ECO stage takes hold buffers
+out of the pixel inputs in rounds (95 from 72 inputs here), because flat
+timing counts the pixel budgets from the mean clock arrival of every
+register, about 0.15 ns later at slow than the top's own that its views
+use.
 
-`make signoff` itself stops at `make check-layout-head`, whose utilisation
-after the tree is 52.84% against the window of 51.5% to 52.5%
-(`signoff/pending`); the remaining steps were run one by one in the same
-clone and passed: the layout checks of the top and every bad case, the
-mask, SRAM-reset and raw-reset checks with their bad cases, the scan,
-four-state and BIST simulations of the routed netlists and the BIST run
-with the routed delays at both periods. The layout reports and the hand-off set of both levels (`make reports`, `make check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these layouts in that clone and passed.
+The own checks ran in the same builds and passed, with their bad cases
+failing as they must: the layout checks of the top, the floorplan checks,
+the mask, SRAM-reset and raw-reset checks, the scan, four-state and BIST
+simulations of the routed netlists and the BIST run with the routed delays
+at both periods, and flat timing. `make check-layout-head` fails on the
+partition's utilisation after the tree, 53.04% against its window of 51.5%
+to 52.5% (`signoff/pending`), so `make signoff` itself stops there; the
+steps after it were run one by one. The layout reports and the hand-off
+set of both levels (`make reports`, `make check-reports-bad`, `make handoff`,
+`make handoff-bad`) ran on these layouts in the second folder and passed.
 
 Open on main for release 1.4:
 
-- The top's mutant draw catches 13 of 20 in control logic, under the bar of
-  14 (`signoff/pending`): the six survivors were gone through and none has
-  a test at the ports that specified behaviour gives (Known weaknesses), so
-  the top's two configurations read SIGNOFF OPEN, not PASS.
-- The tracker still falls behind after three or more missing marks
-  followed by a run of peaks, or under a comb from mid-line to the line's
-  end: updates up to 64 cycles after their token and `pix_ready` low for up
-  to 223 cycles, with exact results (plan, Known limits). Stepping the
-  cache over zones left behind removes this, but it also ends the line's
-  last decision before the resampler, so the locked top bench's test
-  against DRAINED fails; F1 is mended for the runs of the fault's own input
-  and dense random labels, not for every pixel stream.
-- The partition's utilisation after the tree is 52.84%, over the window of
+- A line that has accepted no mark by the time the pixel stream passes
+  zone 63 (every mark missing, or a comb that starts past about zone 42) is
+  decided without stepping, so a run of about 13 or more peaks on every
+  second pixel past zone 63 still lowers `pix_ready` for up to about 27
+  cycles at a time, with exact results (plan, Known limits). Stepping in
+  such lines breaks the locked top bench's test against DRAINED.
+- The partition's utilisation after the tree is 53.04%, over the window of
   51.5% to 52.5% about the outline's 52%, with the outline fixed since
   revision 3's freeze (`signoff/pending`).
 - The sign-off's crossings check cannot see either reset fault (it takes a
   synchronizer whose every stage the raw reset clears as a reset chain, and
   judges no reset-domain crossing); `make check-raw-reset` and `make
   check-sram-reset` stand in (`signoff/pending`, rows whose reasons start
-  with `tool:`).
-- The release bars (`make release`) were not run on these layouts. At a release only the locked benches count, and by those the top's control draw reads 12 of 20.
-- Flat timing at 135 MHz misses by 2 ps on `pix0_data[5]` (`signoff/pending`);
-  the next endpoint has +0.002 ns. The top's own runs, with the partitions
-  by their views, pass at 135 MHz.
-- The top's ECO stage stays in the build: before it 36 of the 72 pixel
-  inputs were under its bound of 0.10 ns of setup at 135 MHz, the worst at
-  +0.002 ns in the flow's extraction (+0.105 ns after it, hold at least
-  +0.086 ns).
+  with `tool:`). The sign-off command is still version 1.6d, whose help
+  lists reset-domain crossings as not judged.
+- The release bars (`make release`) were not run. At a release only the
+  locked benches count, and by those the top's control draw reads 13 of 20,
+  under the bar of 14.
 - Release 1.2's power-plan rows stay in `signoff/pending` (the partition's
   clock-gate power and gate depth).
+- Not run on these layouts: `make baseline`, and the mask comparison
+  against release 1.3's GDS, which no clone here holds.
 
 Each release stands at its tag, with its figures in that tag's
 README and `runs/`:
@@ -110,32 +110,32 @@ are release 1.2's `make baseline`, not run again on these layouts.
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.433 ns | +1.383 ns | whole runs, slack |
-| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.145 ns | +0.095 ns | grade's whole runs, slack |
+| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.384 ns | +1.410 ns | whole runs, slack |
+| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.096 ns | +0.122 ns | grade's whole runs, slack |
 | Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met | met | whole runs, slack |
-| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.046 ns | hold +0.048 ns | whole runs of both grades, sdc and slack |
-| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.286 / +0.046 ns; 135 MHz −0.002 / +0.046 ns (missed, `signoff/pending`) | `make flat-timing-top` |
+| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.051 ns | hold +0.044 ns | whole runs of both grades, sdc and slack |
+| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.305 / +0.051 ns; 135 MHz +0.017 / +0.051 ns | `make flat-timing-top` |
 | Modes | func, shift, capture, mbist | all four timed | all four timed | whole runs, corners |
 | Scan chains | full scan, at most 400 flops | 18 chains of 369 or 370 | 76 chains, at most 370 | `make check-dft` |
 | Clock gating | | 564 gates, 4,905 of 6,573 bits (release 1.2) | 61 gates, 392 of 638 own bits (release 1.2) | `make baseline` |
 | Port budgets | pixels 5.65 ns, events 3.9 ns, AHB-Lite 5.0 ns | derived budgets met | derived budgets met | whole runs, sdc |
 | Edges | pixels west, events and AHB-Lite east, test south | pixels west, the rest east | as specified | `make check-floorplan-top` |
-| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 52.84% after the tree (own window 51.5% to 52.5%, missed) | | `make check-layout-head`; whole run, placement |
+| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 53.04% after the tree (own window 51.5% to 52.5%, missed) | | `make check-layout-head`; whole run, placement |
 | Channels between partitions | at most 30 um | | 18.9 um | `make check-floorplan-top` |
 | Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | as specified | whole runs, routing |
-| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.034% (0.040% at 135 MHz) | 0.20% (0.23% at 135 MHz) | whole runs, ir |
+| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.024% (0.029% at 135 MHz) | 0.19% (0.22% at 135 MHz) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
 | Metal and active fill | within the deck's density windows | clean | clean | whole runs, drc |
-| Decap in every row gap | every gap | 0 of 11,673 gaps without | 0 of 3,806 gaps without | `make check-layout-head`, `make check-layout-top` |
-| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.12%, farthest flop 132.5 um | 10 groups, 1.05%, farthest flop 141.7 um of 632 | same |
+| Decap in every row gap | every gap | 0 of 12,088 gaps without | 0 of 3,806 gaps without | `make check-layout-head`, `make check-layout-top` |
+| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.11%, farthest flop 131.5 um | 8 groups, 0.85%, farthest flop 142.7 um of 632 | same |
 | DRC and LVS | clean | clean | clean | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 pass; 99.6% and 99.3% | 17 of 17 pass; 99.3% and 98.7% | whole runs |
-| Mutants, with the benches beside the locked ones | 85% of 30, 70% of 20 in control | 27 of 30 (90%; 26 by the locked bench alone), 18 of 20 | 27 of 30 (90%, by the locked bench alone too), 13 of 20 (missed, `signoff/pending`; 12 by the locked bench alone) | whole runs, mutants |
-| Cells, synthesized | estimate 16,000 and 13,000 | 25,686 | 2,239 (own) | whole runs, size |
-| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 21.05 mW (at most 27.4; 21.8) | 87.33 mW (at most 113; 90.2) | whole runs, power and goals |
-| Power, workload, typical corner, 135 MHz (aim) | | 24.51 mW (at most 25.6) | 101.55 mW (at most 106) | grade's whole runs, power and goals |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 pass, and the benches beside them; 99.6% and 99.4% | 17 of 17 pass, and the benches beside them; 99.3% and 98.9% (99.3% and 98.7% by the locked bench alone) | whole runs |
+| Mutants, with the benches beside the locked ones | 85% of 30, 70% of 20 in control | 27 of 30 (90%; 26 by the locked bench alone), 17 of 20 (16 by the locked bench alone) | 27 of 30 (90%, by the locked bench alone too), 15 of 20 (13 by the locked bench alone) | whole runs, mutants |
+| Cells, synthesized | estimate 16,000 and 13,000 | 25,991 | 2,244 (own) | whole runs, size |
+| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 21.23 mW (at most 27.4; 21.8) | 88.11 mW (at most 113; 90.2) | whole runs, power and goals |
+| Power, workload, typical corner, 135 MHz (aim) | | 24.71 mW (at most 25.6) | 102.47 mW (at most 106) | grade's whole runs, power and goals |
 | Power by `make baseline`, typical (aim) | | 16.53 mW (release 1.2; at most 19.7) | 68.47 mW (release 1.2; at most 81.5) | `make baseline` |
 | Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast, at 115 and 135 MHz; IDCODE 0x305D_7001 | `make check-dft`, `make check-bist-sdf` |
 | SRAM inputs under the core reset | no input moves between clock edges | no register on an asynchronous clear in an SRAM input's fan-in | same | `make check-sram-reset` |
@@ -144,27 +144,33 @@ are release 1.2's `make baseline`, not run again on these layouts.
 
 Known weaknesses:
 
-- The mutant draw follows the RTL's text, so revision 4 moved it. The
-  partition's whole run catches 27 of 30 (90%) with its benches beside the
-  locked one and 26 by the locked bench alone, which is what binds at a
-  release, and 18 of 20 in control logic. The top catches 27 of 30 (90%)
-  and 13 of 20 in control logic, under the bar of 14. At a release the
-  benches beside the locked one do not count, so the top's control draw
-  would read 12 of 20 there.
-- Partition survivors, by arguments checked in simulation and not by proof:
-  10 (event FIFO entry 24 written half a cycle early with the same data), 12
-  (the residual window's busy adds nothing to DRAINED), 26 (one beat a cycle
-  only delays the resampler); control 93 (in the tracker's refill choice)
-  and control 97 (the head's BIST history in its busy term) of this draw
-  were not gone through.
-- Top survivors in control logic, gone through for a test at the ports
-  (`signoff/pending`): 97, 100 and 108 change nothing under specified
-  inputs, 102 and 109 need a functional access while BIST_EN is 1 or
-  changing, which BIST's start and busy rules exclude, 101 needs 16 queued
-  marks (`track_hold` stopped the queue at 10 in every stimulus tried), and
-  90 changes nothing under either reset pulse test. These rest on reading
-  the RTL and on the runs named, not on a proof. The top's survivors 4, 16
-  and 29 of the whole draw were not gone through.
+- The mutant draw follows the RTL's text, so the tracker's stepping moved
+  it. The partition's whole run catches 27 of 30 (90%) with its benches
+  beside the locked one and 26 by the locked bench alone, which is what
+  binds at a release, and 17 of 20 in control logic (16 alone). The top
+  catches 27 of 30 (90%, by the locked bench alone too) and 15 of 20 in
+  control logic, 13 by the locked bench alone, under the bar of 14 that
+  binds at a release. The lines bench's mark_queue test catches top
+  mutant 102 (the mark queue count's top bit in head 2) and late_comb
+  catches 96 (the tracker's hand-back condition at zone 63); in the
+  partition's draw the zone bench's comb_mid_line catches 105 (the end of
+  stepping in a line).
+- mark_queue reaches 16 queued marks only because the cache refill waits
+  behind queued zone writes, and its last broadcast meets the update bound
+  with no cycle to spare; a change to either would let it pass without
+  filling the queue.
+- Partition survivors of this draw, not gone through: 10 (an event FIFO
+  entry's gate clock), 12 (the residual window's busy in DRAINED), 28 (a
+  resampler pop condition); control 93 (the tracker's refill choice), 98
+  (the head's BIST history in its busy term) and 107 (ready_valid in the
+  tracker's busy).
+- Top survivors in control logic: 103, 109 and 110 are the earlier draw's
+  102, 108 and 109 (a functional access while BIST_EN is 1 or changing,
+  which BIST's start and busy rules exclude; the host address holds through
+  the read), 101 is the earlier 100 (pair_far is 0 in IDLE) and 90 changes
+  nothing under either reset pulse test. These rest on reading the RTL and
+  on the runs named, not on a proof. The top's survivors 4, 16 and 29 of the
+  whole draw were not gone through.
 - Registers on the clocked copy of the core reset can take their data from
   registers that `rst_n` clears at once, and the AHB-Lite port's second
   stage samples its first stage's clear, so those get one cycle to resolve,
@@ -229,7 +235,7 @@ the step each one runs. `build/` holds every result.
 | Command | What it does |
 | --- | --- |
 | `make sim`, `make sim-sdt_head` | the top's testbench and the partition's own bench in the simulator |
-| `make sim-zone ZONE_ARGS=+test=<name>`, `make sim-bist` | the benches beside the locked ones: runs of comb peaks (`peak_run`) and zone tables outside the supported range (`off_range_left`, `off_range_reverse`, `off_range_ahead`, `off_range_drift`) on one partition, and BIST status at the end of a run on the top (`bist_done`) |
+| `make sim-zone ZONE_ARGS=+test=<name>`, `make sim-bist`, `make sim-lines LINES_ARGS=+test=<name>` | the benches beside the locked ones: runs of comb peaks (`peak_run`, `peak_run_missing`, `comb_mid_line`, `dense_missing`) and zone tables outside the supported range (`off_range_left`, `off_range_reverse`, `off_range_ahead`, `off_range_drift`) on one partition; BIST status at the end of a run and refused memory writes on the top (`bist_done`, `refused_memory`); and core reset pulses, a filled mark queue and combs from mid-line on the top (`edge_cut`, `short_cut`, `mark_queue`, `late_comb`) |
 | `make check-sram-reset`, `make check-raw-reset` | the synthesized netlists checked for a register that reaches an SRAM input through logic and takes an asynchronous clear, and for a register other than the synchronizers' that the raw `rst_n` clears; `-bad` shows each failing |
 | `make synth-sdt_head`, `make synth-shimla_sdt` | synthesis of each level |
 | `make first-synthesis` | `sdt_head` for every accepted `TAPS` |
@@ -238,7 +244,7 @@ the step each one runs. `build/` holds every result.
 | `make eq-sdt_head` | equivalence of the synthesized partition with the RTL |
 | `make ci` | everything CI runs |
 | `make final-sdt_head`, `make views-sdt_head`, `make gds-top` | each level to its filled GDS, and the partition's views |
-| `make eco-top` | the top's ECO stage on its routed database (one hold buffer out of each pixel input short of setup at 135 MHz), which `make gds-top` runs before the final stage |
+| `make eco-top` | the top's ECO stage on its routed database (hold buffers out of the pixel inputs short of setup at 135 MHz, in rounds), which `make gds-top` runs before the final stage |
 | `make check-layout-top`, `make check-layout-head`, `make flat-timing-top`, `make check-dft` | the layout checks (outline and utilization, decap, spares, skew and insertion), flat timing, and the scan, four-state and BIST simulations |
 | `make check-bist-sdf` | the BIST and TAP bench on the final netlists with the routed delays, slow and fast |
 | `make reports` | timing of every mode at slow and fast, power by group and static IR drop with a drop map, both levels, into `build/reports` |
@@ -270,7 +276,6 @@ edited here.
 Each level's configuration runs the benches beside the locked ones
 (`sdt_head_tb` and `sdt_head_zone_tb` for the partition, `shimla_sdt_bist_tb`
 and `shimla_sdt_lines_tb` for the top) with its own. `signoff/pending` lists
-what is open: the top's control mutants, flat timing at 135 MHz and the
-partition's utilisation under the own checks' names, the two reset checks
+what is open: the partition's utilisation under the own check's name, the two reset checks
 that stand in where the sign-off cannot see a fault (reasons starting with
 `tool:`), and release 1.2's two power-plan rows.
