@@ -1442,8 +1442,11 @@ Release 1.4
 -----------
 
 Release 1.4 is revision 4 on new layouts of both levels, with release
-1.3's floorplan, flow, speed grade and top ECO stage. The RTL changes mend
-five faults (design review, F1 to F5):
+1.3's floorplan, flow and speed grade. The partition's placement also puts
+the gate that alone drives an anchored pixel register's data beside the
+register, and the top's ECO stage takes hold buffers out of the pixel
+inputs in rounds, against a bound that covers flat timing's later budget
+reference. The RTL changes mend five faults (design review, F1 to F5):
 
 * The zone tracker takes one mark a cycle, and steps over zones that the
   marks have left behind (Known limits gives what is left).
