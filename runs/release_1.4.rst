@@ -404,5 +404,13 @@ not match; the pattern now takes any figure over the bound (41c0bc1).
 The layout reports and the hand-off set of both levels and their bad
 cases passed in the fourth build.
 
+The sign-off's crossings check was tried again (still version 1.6d) on a
+copy of the fourth build's top DEF in which ``rst_n`` also clears
+``u_ahb_port.u_core_ready_sync.stage2``, release 1.3's fault, with the
+top's crossing entries: ``--only crossings`` passed it (19 of 19), so the
+row ``check-raw-reset`` stays, and ``make check-raw-reset`` with its bad
+case stands in. The help still lists reset-domain crossings as not judged,
+so the row ``check-sram-reset`` stays too.
+
 Not run: ``make release``, ``make baseline``, and the mask comparison
 against release 1.3's GDS, which no clone here holds.
