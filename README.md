@@ -84,8 +84,10 @@ Open on main for release 1.4:
   synchronizer whose every stage the raw reset clears as a reset chain, and
   judges no reset-domain crossing); `make check-raw-reset` and `make
   check-sram-reset` stand in (`signoff/pending`, rows whose reasons start
-  with `tool:`). The sign-off command is still version 1.6d, whose help
-  lists reset-domain crossings as not judged.
+  with `tool:`). Tried again with the sign-off command's version 1.6d
+  on a copy of the top's DEF with release 1.3's port fault put back, the
+  crossings check still passed it, and its help still lists reset-domain
+  crossings as not judged.
 - The release bars (`make release`) were not run. At a release only the
   locked benches count, and by those the top's control draw reads 13 of 20,
   under the bar of 14.
