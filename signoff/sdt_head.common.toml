@@ -86,11 +86,12 @@ files = ["tb/sdt_head_tb.sv"]
 plusargs = ["+test=drain"]
 
 # Runs of comb peaks inside the supported range, after missing marks too, a
-# comb from mid-line and dense peaks with marks missing, and zone tables
-# outside the range.
+# comb from mid-line, dense peaks with marks missing and peaks past zone 63
+# in lines without an accepted mark, and zone tables outside the range.
 [[extra_bench]]
 top = "sdt_head_zone_tb"
 files = ["tb/sdt_model_pkg.sv", "tb/sdt_head_zone_tb.sv"]
 plusargs = ["+test=peak_run", "+test=peak_run_missing", "+test=comb_mid_line", "+test=dense_missing",
-            "+test=off_range_left", "+test=off_range_reverse", "+test=off_range_ahead", "+test=off_range_drift"]
+            "+test=late_peaks", "+test=off_range_left", "+test=off_range_reverse", "+test=off_range_ahead",
+            "+test=off_range_drift"]
 

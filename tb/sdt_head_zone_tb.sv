@@ -30,6 +30,10 @@ module sdt_head_zone_tb;
   localparam int DENSE_MISSING_LINES = 4;
   localparam int DENSE_WINDOW_LOW = 16;     // 1/64 pixel
   localparam int DENSE_WINDOW_HIGH = 128;
+  localparam int LATE_LINES = 8;
+  localparam int LATE_WINDOW_LOW = 85;      // 1/64 pixel
+  localparam int LATE_WINDOW_HIGH = 216;
+  localparam int LATE_MARKS_LOW = 43;       // first zone with a mark, in the lines that have marks
   localparam int BLANK_MARGIN = 3;          // pixels from the end of a blank stretch to the next mark
   localparam int SCALE_LOW = 32'h0000_F800; // 0.96875, the supported range
   localparam int SCALE_HIGH = 32'h0001_0800;
@@ -706,6 +710,65 @@ module sdt_head_zone_tb;
              head_model.model.miss_count, low_cycles);
   endtask
 
+  // PEAKS PAST ZONE 63 IN LINES WITHOUT AN ACCEPTED MARK
+  // Every zone lies on its mark: phase(z) = 32 z s + o, s from 0.97 to 0.99 pixel per nozzle, o from -3 to
+  // 0 pixels. Even lines leave every mark out; odd lines carry the marks only from a zone between 43 and
+  // 63 on, which the rules decide against the first pairs of zones, so these lines accept no mark either.
+  // From 3 to 6 pixels past zone 63's phase and capture window to the line's end, a peak on every second
+  // pixel then arrives one a beat.
+  task automatic test_late_peaks();
+    real scale;
+    real offset;
+    int window;
+    string lines;
+    for (int x = 0; x < LINE_PIXELS; x++) label[x] = 60;
+    scale = random_real(0.97, 0.99);
+    offset = random_real(-3.0, 0.0);
+    for (int z = 0; z < ZONES; z++) begin
+      real phase;
+      phase = ZONE_NOZZLES * z * scale + offset;
+      table_phase[z] = $rtoi(phase * 65536.0 + 1000000.5) - 1000000;
+      table_scale[z] = $rtoi(scale * 65536.0 + 0.5);
+      mark_position[z] = phase;
+    end
+    table_scale_nominal = scale;
+    window = random_between(LATE_WINDOW_LOW, LATE_WINDOW_HIGH);
+    $display("zone table: scale %.4f, offset %.2f pixels, capture window %0d", scale, offset, window);
+    load_config(96, window, 2, 6, 32767, 4);
+    clear_deficits();
+    load_density();
+    load_zones();
+
+    ready_must_hold = 1'b1;
+    write_ok(WORD_CTRL, 32'd1);
+    lines = "";
+    for (int line = 0; line < LATE_LINES; line++) begin
+      bit [ZONES-1:0] missing;
+      int first_mark;
+      int first;
+      first_mark = ZONES;
+      if (line % 2 == 1) first_mark = (line == 1) ? ZONES - 2 : random_between(LATE_MARKS_LOW, ZONES - 1);
+      missing = '0;
+      for (int z = 0; z < first_mark; z++) missing[z] = 1'b1;
+      noise(-6, 6);
+      add_marks(missing);
+      first = $rtoi(mark_position[ZONES - 1] + window / 64.0 + 1000.0) - 1000 + 1 + random_between(3, 6);
+      add_run(first, LINE_PIXELS - first);
+      lines = {lines, (first_mark == ZONES) ? " no marks," : $sformatf(" marks from zone %0d,", first_mark),
+               $sformatf(" %0d peaks from pixel %0d;", (LINE_PIXELS - first + 1) / 2, first)};
+      line_queue.push_back(make_line());
+    end
+    $display("late peaks:%s", lines);
+    wait_lines("late peaks");
+    check_line_times(0, "late peaks");
+    stop_and_drain("late peaks");
+    ready_must_hold = 1'b0;
+    check_results("late peaks");
+    check_range("late peaks");
+    $display("marks accepted %0d, zones missed %0d, pix_ready low for %0d cycles", head_model.model.mark_count,
+             head_model.model.miss_count, low_cycles);
+  endtask
+
   // OUTSIDE THE SUPPORTED RANGE
   // Every line must be taken whole, pix_ready may fall for a while, and RUN = 0 then 1 with a table
   // back in range gives exact results again.
@@ -866,6 +929,7 @@ module sdt_head_zone_tb;
       "peak_run_missing": test_peak_run_missing();
       "comb_mid_line": test_comb_mid_line();
       "dense_missing": test_dense_missing();
+      "late_peaks": test_late_peaks();
       "off_range_left": test_off_range_left();
       "off_range_reverse": test_off_range_reverse();
       "off_range_ahead": test_off_range_ahead();
