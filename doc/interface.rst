@@ -840,3 +840,39 @@ while ``test_mode`` is 1.
    * - TAP IDCODE
      - 0x205D_7001
      - 0x305D_7001 (version field ``[31:28]`` = 3)
+
+Revision 4
+----------
+
+Revision 4 (release 1.4) is a new mask set on every layer, laid out from the
+RTL. The sections before Revision 2 state revision 4. At the ports it
+differs from revision 3 in these items:
+
+* Inside the supported range a head keeps ``pix_ready`` at 1 for any
+  pixels, a peak on every second pixel included. Revision 3 lowered it under
+  runs of peaks.
+* Outside the supported range every line is taken whole. Revision 3 could
+  stop a head until ``rst_n``.
+* The end of a BIST run clears busy and sets done and the result in one
+  cycle. Revision 3 set done and the result 32 cycles before busy cleared.
+* Around ``rst_n`` the AHB-Lite port answers as Reset of one domain alone
+  states. In revision 3 an ``rst_n`` assertion near an ``hclk`` edge could
+  hang the port.
+* A head memory write that ``rst_n`` cuts leaves its word old or new. In
+  revision 3 it could write another word.
+
+CHIP_ID and IDCODE keep revision 3's values, so software cannot tell
+revision 4 from revision 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 3
+     - Revision 4
+   * - CHIP_ID (byte address 0x0000)
+     - 0x5344_5403
+     - 0x5344_5403
+   * - TAP IDCODE
+     - 0x305D_7001
+     - 0x305D_7001 (version field ``[31:28]`` = 3)
