@@ -348,8 +348,8 @@ bench of revision 2 and is covered in main's bench.
        left out of its busy term) survives the top's bench. DRAINED could
        rise while a last comb peak is still being decided.
      - A line with every zone mark left out ends in peaks beyond zone 63's
-       capture window, and a BIST start is swept one ``clk`` cycle at a
-       time across the rise of DRAINED, with MISS_COUNT and MARK_COUNT read
+       capture window, and a BIST start is swept one ``clk`` cycle a
+       trial from before the line's last beat across the rise of DRAINED, with MISS_COUNT and MARK_COUNT read
        while BIST runs. With the mutant, the start is accepted five cycles
        earlier than in the design, but with the same counts: only a peak
        that no zone accepts can be left in the ready register, and it
@@ -540,10 +540,9 @@ levels.
        ``pix_ready`` fell.
      - The tracker needs only the two zones that the next mark compares and
        caches six, and steps over pairs of zones that every later mark must
-       miss while no mark waits. A line with no accepted mark by zone 63
-       still queues marks under a long run of peaks (plan, Known limits).
+       miss while no mark waits, in every line.
      - ``sdt_head_zone_tb`` peak_run, peak_run_missing, comb_mid_line,
-       dense_missing; the tracker's ``update_deadline`` assertion in every
+       dense_missing, late_peaks; the tracker's ``update_deadline`` assertion in every
        bench run
    * - F2
      - serious

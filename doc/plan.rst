@@ -946,15 +946,6 @@ Known limits
 These were found by unit simulation and by reading the RTL. None changes a
 result inside the supported range.
 
-* The tracker steps over cached zones only in a line that has accepted a
-  mark by the time the pixel stream passes zone 63. A line without one, for
-  example one with every mark missing, or with a comb that starts past about
-  zone 42, is decided from zone 0 one mark at a time, so a run of about 13 or
-  more peaks on every second pixel past zone 63 queues marks there:
-  ``pix_ready`` falls for up to about 27 cycles at a time and updates come
-  late, with exact results. Stepping in such lines too ends their last
-  decision before the resampler, which the locked bench's test against
-  DRAINED does not allow.
 * The deadline argument of the zone loop assumes a steady pixel stream. With
   ``pix_valid`` pauses a mark can lie up to the capture window plus 1.5
   pixels past a nozzle's last tap, so the resampler waits for the tracker's
@@ -994,7 +985,7 @@ runs in CI. A layout check of our own holds the routed partition to 51.5 to
 52.5% after the tree and fails on a core cut back to a narrower width
 (``tests/cases/layout_outline_narrow.tcl``).
 
-Release 1.4 takes revision 4's RTL, that of commit e52dcc3, the last
+Release 1.4 takes revision 4's RTL, that of commit 1db0e29, the last
 commit that changes ``rtl/``, with the same outline and die. Its reason is
 the five faults F1 to F5 of the design review, each with a failing test or
 check before the change.
@@ -1449,7 +1440,7 @@ inputs in rounds, against a bound that covers flat timing's later budget
 reference. The RTL changes mend five faults (design review, F1 to F5):
 
 * The zone tracker takes one mark a cycle, and steps over zones that the
-  marks have left behind (Known limits gives what is left).
+  marks have left behind, in every line.
 * The resampler takes every line whole, whatever the zone table.
 * BIST sets done and the result with busy's clearing.
 * The AHB-Lite port sees the core's reset through ``sdt_sync_clear``.
