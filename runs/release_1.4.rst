@@ -414,3 +414,134 @@ so the row ``check-sram-reset`` stays too.
 
 Not run: ``make release``, ``make baseline``, and the mask comparison
 against release 1.3's GDS, which no clone here holds.
+
+Stepping in every line and the fifth build
+------------------------------------------
+
+The stepping tracker (9dde787) handed its stepped pairs back at zone 63 in
+a line that had accepted no mark by then, and decided the rest of that
+line zone by zone from c, each decision behind a cache refill. A run of
+peaks one a beat past zone 63's capture window then filled the mark queue,
+raised ``track_hold`` and lowered ``pix_ready`` inside the supported range.
+The hand-back was there only for the locked top bench's marks test, whose
+sweep of BIST starts had to straddle the rise of DRAINED. The locked copy
+of that bench changed (3f8f208): its sweep now begins before the line's
+last beat, moves one ``clk`` cycle a trial for up to 120 trials and waits
+for head 0 to drain after each refused start. 1db0e29 takes the hand-back
+out (``step_back``, ``step_stop`` and the walk-back count): the stepped
+pairs stay stepped to the line's end in every line.
+
+New test ``sdt_head_zone_tb +test=late_peaks``: a zone table on its marks
+(scale 0.97 to 0.99, offset −3 to 0 pixels), CAPTURE_WINDOW 85 to 216,
+DEFICIT_ON 32767, and eight lines with every mark missing or the marks
+only from a zone between 43 and 63 on, each ending in a peak on every
+second pixel from 3 to 6 pixels past zone 63's phase and window (28 to 39
+peaks). In the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stepping tracker with the hand-back (9dde787)
+     - This tracker (1db0e29)
+   * - seed 1, TAPS 2
+     - BENCH FAIL, 420 errors, ``pix_ready`` low from line 0 beat 1009
+     - pass, ``pix_ready`` never low
+   * - seed 2, TAPS 2
+     - BENCH FAIL, 224 errors, from line 0 beat 1018
+     - pass
+   * - seeds 3 and 4, TAPS 6
+     - not run
+     - pass
+
+Every line of late_peaks accepts no mark (512 and 476 zones missed over
+the eight lines at seeds 1 and 2), as the rules give: a mark past both
+zones of its pair misses them and is spent. Before any layout the
+sign-off's lock, design, bench, mutants and coverage steps ran on this RTL
+at both levels (``--only``) and passed: 27 of 30 and 17 of 20 at the
+partition, 27 of 30 and 15 of 20 at the top. The locked top bench's marks
+test passed in that run, with 48 BIST starts refused before one ran.
+
+The fifth build: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+at 1db0e29 with an empty ``build/``. It stopped at ``make
+check-layout-head`` on utilisation after the tree, 53.08% against the
+window of 51.5% to 52.5%, as the pending row says; every step after it was
+run by hand in the same clone, the partitions' two whole runs side by side
+and then the tops' two.
+
+* Synthesis: 25,827 cells in the partition (25,991 before), 6,658 flops.
+* The top's ECO stage took one hold buffer out of 10 of the 72 pixel
+  inputs in round 1 (setup 0.097 to 0.124 ns before, 0.196 to 0.222 ns
+  after; hold 0.045 to 0.070 ns after) and found none in round 2. It stays
+  in the build.
+* ``make flat-timing-top``::
+
+    main   func_slow      worst slack max 1.295 tns max 0.000 worst slack min 0.203 tns min 0.000
+    main   func_fast      worst slack max 2.140 tns max 0.000 worst slack min 0.087 tns min 0.000
+    g135   func_slow      worst slack max 0.007 tns max 0.000 worst slack min 0.203 tns min 0.000
+    g135   func_fast      worst slack max 0.852 tns max 0.000 worst slack min 0.087 tns min 0.000
+
+  Capture and mbist read the same as func, shift far more; the verdict's
+  bad case failed as it must.
+* Layout checks: the top's 3,814 row gaps and the partition's 11,869 all
+  hold decap; 9 spare groups at the top (0.93%, farthest flop 143.2 um) and
+  60 in the partition (1.11%, 131.8 um); the top's skew among its
+  registers 0.063 ns, the partition's 0.155 ns; channels 18.9 um. Every
+  floorplan and layout check of the top, the mask, SRAM-reset and
+  raw-reset checks, the scan shift (18 and 76 chains, longest 370),
+  four-state and BIST simulations of the routed netlists and the BIST run
+  with the routed delays at both periods passed, and each bad case failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - IR drop
+     - Mutants (all, control)
+   * - ``sdt_head``
+     - SIGNOFF PASS, 29 passed
+     - +1.411 ns
+     - +0.073 ns
+     - 21.25 mW
+     - 0.028%
+     - 27 of 30, 17 of 20
+   * - ``sdt_head-g135``
+     - SIGNOFF PASS, 29 passed
+     - +0.123 ns
+     - +0.073 ns
+     - 24.74 mW
+     - 0.033%
+     - 27 of 30, 17 of 20
+   * - ``shimla_sdt``
+     - SIGNOFF PASS, 30 passed
+     - +1.391 ns
+     - +0.023 ns
+     - 88.25 mW
+     - 0.23%
+     - 27 of 30, 15 of 20
+   * - ``shimla_sdt-g135``
+     - SIGNOFF PASS, 30 passed
+     - +0.103 ns
+     - +0.023 ns
+     - 102.63 mW
+     - 0.26%
+     - 27 of 30, 15 of 20
+
+The top's worst hold is ``pix0_data[10]`` into ``u_head0`` at the fast
+corner, an input that the ECO stage left as it was. Coverage: partition
+98.3% of lines and 97.2% of branches (98.3% and 96.6% by the locked bench
+alone), top 99.3% and 98.9% (98.4% and 97.0%). No partition bench queues a
+mark any more, so the mark queue's lines are uncovered there; at the top the
+lines bench's mark_queue test fills it. By the locked benches alone the
+draws read 26 of 30 and 17 of 20 (partition) and 27 of 30 and 13 of 20
+(top). The layout reports (worst interface setup 1.468 and 1.402 ns, hold
+0.091 and 0.030 ns; static drop 0.031% and 0.230%) and the hand-off set of
+both levels passed, and their bad cases failed.
+
+Not run: ``make release`` (the top's control draw by the locked bench
+alone is 13 of 20, under its bar of 14), ``make baseline``, and the mask
+comparison against release 1.3's GDS.

@@ -52,3 +52,7 @@ signoff-record,2026-12-25,41c0bc1,sign-off,0.096,0.00,0.051,,0,686515,"third bui
 flat-shimla_sdt,2026-12-25,41c0bc1,flat timing,-0.091,-0.343,0.051,,,,"third build's top (ECO took one buffer from 70 inputs): 14 pixel inputs under 0 at 135 MHz, flat hold 0.24 ns or more on each"
 signoff-record,2026-12-25,6c3ce11,sign-off,1.410,0.00,0.044,,0,82221,"fourth build (third build's folder, top again from its floorplan, ECO in rounds: 95 buffers from 72 inputs); shimla_sdt SIGNOFF PASS (30 passed), 88.11 mW, IR 0.19%, mutants 27 of 30 and 15 of 20"
 signoff-record,2026-12-25,6c3ce11,sign-off,0.122,0.00,0.044,,0,82221,"same build; shimla_sdt-g135 SIGNOFF PASS (30 passed), 102.47 mW, IR 0.22%; flat timing 115 MHz +1.305 / +0.051 ns, 135 MHz +0.017 / +0.051 ns"
+late-peaks,2026-12-25,1db0e29,simulation,,,,,,,"sdt_head_zone_tb +test=late_peaks: BENCH FAIL on 9dde787 (420 and 224 cycles of pix_ready low at seeds 1 and 2), pass on 1db0e29 at seeds 1 to 4 (TAPS 2 and 6)"
+signoff-record,2026-12-25,1db0e29,sign-off,0.123,0.00,0.073,,0,687447,"fifth build, make signoff in a clean clone; sdt_head and sdt_head-g135 SIGNOFF PASS (29 passed), 21.25 and 24.74 mW, mutants 27 of 30 and 17 of 20; utilisation 53.08%"
+signoff-record,2026-12-25,1db0e29,sign-off,1.391,0.00,0.023,,0,84293,"same build (ECO: 10 buffers from 10 of 72 inputs); shimla_sdt SIGNOFF PASS (30 passed), 88.25 mW, IR 0.23%, mutants 27 of 30 and 15 of 20"
+signoff-record,2026-12-25,1db0e29,sign-off,0.103,0.00,0.023,,0,84293,"same build; shimla_sdt-g135 SIGNOFF PASS (30 passed), 102.63 mW, IR 0.26%; flat timing 115 MHz +1.295 / +0.087 ns, 135 MHz +0.007 / +0.087 ns"
