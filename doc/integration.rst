@@ -107,12 +107,12 @@ does: ``shimla_sdt_<mode>.sdc`` at 115 MHz and ``shimla_sdt_g135_<mode>.sdc``
 at 135 MHz, and the same for the partition. The chip must pick one set per
 grade. At 135 MHz the pixel receiver has no more margin than at 115 MHz in
 its own 5.65 ns, and inside the block the pixel inputs are what limits the
-grade: flat timing of the release 1.4 layouts leaves +0.017 ns at slow
+grade: flat timing of the release 1.4 layouts leaves +0.007 ns at slow
 (``runs/release_1.4.rst``).
 
 Power on the workload at the typical corner, by the sign-off: the
-partition 21.23 mW at 115 MHz and 24.71 mW at 135 MHz; the chip 88.11 mW
-and 102.47 mW.
+partition 21.25 mW at 115 MHz and 24.74 mW at 135 MHz; the chip 88.25 mW
+and 102.63 mW.
 
 Changes since release 1.2: the deficit and density SRAMs take their clock
 about 0.4 to 0.5 ns before the registers on their outputs (useful skew by
@@ -122,8 +122,9 @@ registers' insertion from the partition's view, hold at the top is
 repaired with buffers, the partition's layout keeps 0.15 ns of margin on
 its pixel paths, and an ECO stage on the routed top takes hold buffers
 out of the pixel inputs that are short of setup with hold to spare. The
-function, the outline, the pins and the taps
-are release 1.2's; every layer of both levels changes.
+outline, the pins and the taps are release 1.2's, the function is revision
+4's (Shimla-SDT interface, section Revision 4), and every layer of both
+levels changes.
 
 Clocks and resets
 -----------------

@@ -30,54 +30,48 @@ head for good; BIST set done 32 cycles before it cleared busy; the core
 reset reached the AHB-Lite port's state machine without an `hclk` flop;
 and the core reset moved SRAM addresses and data in the instant it dropped
 their enables. Each has a test or check that fails on release 1.3 and
-passes here. The tracker now also steps its zone cache over zones that the
-marks have left behind, so missing marks before a run of peaks and combs
-that start mid-line keep `pix_ready` at 1 as well; new zone-bench tests fail
-on the tracker without stepping and pass on this one.
+passes here. The tracker also steps its zone cache over zones that the
+marks have left behind, in every line, so missing marks before a run of
+peaks, combs that start mid-line and runs of peaks past zone 63 in lines
+with no accepted mark keep `pix_ready` at 1 as well; the zone bench's tests
+of these fail on the earlier trackers and pass on this one.
 
-In a clean clone with the locked limits beside it and an empty `build/`,
-on commit 41c0bc1, the partition was laid out and its whole runs ran with
-`--record`; the top's ECO stage then changed (6c3ce11), and in a copy of
-that build the top was laid out again from its floorplan (its database
-before the ECO equal to the first, byte for byte) and its whole runs ran
-with `--record`, two at a time, each grade's top after its partition
-(later commits change documents, pending rows, pictures and records alone):
+`make signoff SIGNOFF_FLAGS=--record` ran in a clean clone at 1db0e29 with
+the locked limits beside it and an empty `build/` (later commits change
+documents, pending rows, pictures and records alone). It laid out both
+levels and stopped at `make check-layout-head` (below); every step after it
+ran by hand in the same clone, the whole runs with `--record`, two at a
+time, each grade's top after its partition:
 
 | Configuration | Verdict | Setup, slow | Hold, fast | Power |
 | --- | --- | --- | --- | --- |
-| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.384 ns | +0.051 ns | 21.23 mW (guard 21.8, aim 27.4) |
-| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.096 ns | +0.051 ns | 24.71 mW (aim 25.6) |
-| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.410 ns | +0.044 ns | 88.11 mW (guard 90.2, aim 113) |
-| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.122 ns | +0.044 ns | 102.47 mW (aim 106) |
+| `sdt_head` (115 MHz) | SIGNOFF PASS, 29 passed | +1.411 ns | +0.073 ns | 21.25 mW (guard 21.8, aim 27.4) |
+| `sdt_head-g135` (135 MHz) | SIGNOFF PASS, 29 passed | +0.123 ns | +0.073 ns | 24.74 mW (aim 25.6) |
+| `shimla_sdt` (115 MHz) | SIGNOFF PASS, 30 passed | +1.391 ns | +0.023 ns | 88.25 mW (guard 90.2, aim 113) |
+| `shimla_sdt-g135` (135 MHz) | SIGNOFF PASS, 30 passed | +0.103 ns | +0.023 ns | 102.63 mW (aim 106) |
 
 Flat timing (`make flat-timing-top`, from the sign-off's netlists and
-extraction), every mode: +1.305 ns setup and +0.051 ns hold at 115 MHz,
-+0.017 ns and +0.051 ns at 135 MHz. The top's ECO stage takes hold buffers
-out of the pixel inputs in rounds (95 from 72 inputs here), because flat
-timing counts the pixel budgets from the mean clock arrival of every
-register, about 0.15 ns later at slow than the top's own that its views
+extraction), every mode: +1.295 ns setup and +0.087 ns hold at 115 MHz,
++0.007 ns and +0.087 ns at 135 MHz. The top's ECO stage takes hold buffers
+out of the pixel inputs in rounds (here one from each of 10 of the 72
+inputs), because flat timing counts the pixel budgets from the mean clock
+arrival of every register, later at slow than the top's own that its views
 use.
 
-The own checks ran in the same builds and passed, with their bad cases
+The own checks ran in the same clone and passed, with their bad cases
 failing as they must: the layout checks of the top, the floorplan checks,
 the mask, SRAM-reset and raw-reset checks, the scan, four-state and BIST
 simulations of the routed netlists and the BIST run with the routed delays
 at both periods, and flat timing. `make check-layout-head` fails on the
-partition's utilisation after the tree, 53.04% against its window of 51.5%
-to 52.5% (`signoff/pending`), so `make signoff` itself stops there; the
-steps after it were run one by one. The layout reports and the hand-off
-set of both levels (`make reports`, `make check-reports-bad`, `make handoff`,
-`make handoff-bad`) ran on these layouts in the second folder and passed.
+partition's utilisation after the tree, 53.08% against its window of 51.5%
+to 52.5% (`signoff/pending`), so `make signoff` itself stops there. The
+layout reports and the hand-off set of both levels (`make reports`, `make
+check-reports-bad`, `make handoff`, `make handoff-bad`) ran on these
+layouts and passed.
 
 Open on main for release 1.4:
 
-- A line that has accepted no mark by the time the pixel stream passes
-  zone 63 (every mark missing, or a comb that starts past about zone 42) is
-  decided without stepping, so a run of about 13 or more peaks on every
-  second pixel past zone 63 still lowers `pix_ready` for up to about 27
-  cycles at a time, with exact results (plan, Known limits). Stepping in
-  such lines breaks the locked top bench's test against DRAINED.
-- The partition's utilisation after the tree is 53.04%, over the window of
+- The partition's utilisation after the tree is 53.08%, over the window of
   51.5% to 52.5% about the outline's 52%, with the outline fixed since
   revision 3's freeze (`signoff/pending`).
 - The sign-off's crossings check cannot see either reset fault (it takes a
@@ -112,32 +106,32 @@ are release 1.2's `make baseline`, not run again on these layouts.
 
 | Target | Specification | `sdt_head` | `shimla_sdt` | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.384 ns | +1.410 ns | whole runs, slack |
-| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.096 ns | +0.122 ns | grade's whole runs, slack |
+| Core clock, slow corner (1.08 V, 125 C), worst setup slack | 115 MHz (8.695 ns), at least 0 | +1.411 ns | +1.391 ns | whole runs, slack |
+| Core clock of the 135 MHz grade, slow corner | 135 MHz (7.407 ns), at least 0 | +0.123 ns | +0.103 ns | grade's whole runs, slack |
 | Fabric clock, TCK, scan shift | 100 MHz, 20 MHz, 25 MHz | met | met | whole runs, slack |
-| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.051 ns | hold +0.044 ns | whole runs of both grades, sdc and slack |
-| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.305 / +0.051 ns; 135 MHz +0.017 / +0.051 ns | `make flat-timing-top` |
+| Uncertainty, hold at the fast corner | setup 0.26 ns, hold 50 ps | hold +0.073 ns | hold +0.023 ns | whole runs of both grades, sdc and slack |
+| Flat timing, both levels, every mode, slow and fast | at least 0 | | 115 MHz +1.295 / +0.087 ns; 135 MHz +0.007 / +0.087 ns | `make flat-timing-top` |
 | Modes | func, shift, capture, mbist | all four timed | all four timed | whole runs, corners |
 | Scan chains | full scan, at most 400 flops | 18 chains of 369 or 370 | 76 chains, at most 370 | `make check-dft` |
 | Clock gating | | 564 gates, 4,905 of 6,573 bits (release 1.2) | 61 gates, 392 of 638 own bits (release 1.2) | `make baseline` |
 | Port budgets | pixels 5.65 ns, events 3.9 ns, AHB-Lite 5.0 ns | derived budgets met | derived budgets met | whole runs, sdc |
 | Edges | pixels west, events and AHB-Lite east, test south | pixels west, the rest east | as specified | `make check-floorplan-top` |
-| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 53.04% after the tree (own window 51.5% to 52.5%, missed) | | `make check-layout-head`; whole run, placement |
+| Partition outline | rectangle at 52%, fixed at RTL freeze | 1,862.4 x 1,145.34 um, 53.08% after the tree (own window 51.5% to 52.5%, missed) | | `make check-layout-head`; whole run, placement |
 | Channels between partitions | at most 30 um | | 18.9 um | `make check-floorplan-top` |
 | Layers | partition signals Metal1 to Metal5; top up to TopMetal1, power TopMetal2 | as specified | as specified | whole runs, routing |
-| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.024% (0.029% at 135 MHz) | 0.19% (0.22% at 135 MHz) | whole runs, ir |
+| Static IR drop a level, workload power | 0.8% a level (2% at 1.25 times, shared) | 0.028% (0.033% at 135 MHz) | 0.23% (0.26% at 135 MHz) | whole runs, ir |
 | Supply taps | six a rail, TopMetal2, north and south | | six a rail | `make check-floorplan-top` |
 | Antenna | none | clean | clean | whole runs, antenna |
 | Metal and active fill | within the deck's density windows | clean | clean | whole runs, drc |
-| Decap in every row gap | every gap | 0 of 12,088 gaps without | 0 of 3,806 gaps without | `make check-layout-head`, `make check-layout-top` |
-| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.11%, farthest flop 131.5 um | 8 groups, 0.85%, farthest flop 142.7 um of 632 | same |
+| Decap in every row gap | every gap | 0 of 11,869 gaps without | 0 of 3,814 gaps without | `make check-layout-head`, `make check-layout-top` |
+| Spare groups | about 1% of cell area, one within 150 um of every flop | 60 groups, 1.11%, farthest flop 131.8 um | 9 groups, 0.93%, farthest flop 143.2 um of 632 | same |
 | DRC and LVS | clean | clean | clean | whole runs, drc and lvs |
 | Line period, worst head | at most 1,088 cycles | 1,088 | 1,088 | whole runs, bench |
-| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 pass, and the benches beside them; 99.6% and 99.4% | 17 of 17 pass, and the benches beside them; 99.3% and 98.9% (99.3% and 98.7% by the locked bench alone) | whole runs |
-| Mutants, with the benches beside the locked ones | 85% of 30, 70% of 20 in control | 27 of 30 (90%; 26 by the locked bench alone), 17 of 20 (16 by the locked bench alone) | 27 of 30 (90%, by the locked bench alone too), 15 of 20 (13 by the locked bench alone) | whole runs, mutants |
-| Cells, synthesized | estimate 16,000 and 13,000 | 25,991 | 2,244 (own) | whole runs, size |
-| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 21.23 mW (at most 27.4; 21.8) | 88.11 mW (at most 113; 90.2) | whole runs, power and goals |
-| Power, workload, typical corner, 135 MHz (aim) | | 24.71 mW (at most 25.6) | 102.47 mW (at most 106) | grade's whole runs, power and goals |
+| Bench runs, coverage | all pass; 90% lines and branches | 15 of 15 pass, and the benches beside them; 98.3% and 97.2% (98.3% and 96.6% by the locked bench alone) | 17 of 17 pass, and the benches beside them; 99.3% and 98.9% (98.4% and 97.0% by the locked bench alone) | whole runs |
+| Mutants, with the benches beside the locked ones | 85% of 30, 70% of 20 in control | 27 of 30 (90%; 26 by the locked bench alone), 17 of 20 (by the locked bench alone too) | 27 of 30 (90%, by the locked bench alone too), 15 of 20 (13 by the locked bench alone) | whole runs, mutants |
+| Cells, synthesized | estimate 16,000 and 13,000 | 25,827 | 2,234 (own) | whole runs, size |
+| Power, workload, typical corner, 115 MHz (aim; guard of 5% over release 1.2) | | 21.25 mW (at most 27.4; 21.8) | 88.25 mW (at most 113; 90.2) | whole runs, power and goals |
+| Power, workload, typical corner, 135 MHz (aim) | | 24.74 mW (at most 25.6) | 102.63 mW (at most 106) | grade's whole runs, power and goals |
 | Power by `make baseline`, typical (aim) | | 16.53 mW (release 1.2; at most 19.7) | 68.47 mW (release 1.2; at most 81.5) | `make baseline` |
 | Memory BIST and TAP on the final netlists | pass | | pass at zero delay and with the routed delays, slow and fast, at 115 and 135 MHz; IDCODE 0x305D_7001 | `make check-dft`, `make check-bist-sdf` |
 | SRAM inputs under the core reset | no input moves between clock edges | no register on an asynchronous clear in an SRAM input's fan-in | same | `make check-sram-reset` |
@@ -146,33 +140,34 @@ are release 1.2's `make baseline`, not run again on these layouts.
 
 Known weaknesses:
 
-- The mutant draw follows the RTL's text, so the tracker's stepping moved
-  it. The partition's whole run catches 27 of 30 (90%) with its benches
-  beside the locked one and 26 by the locked bench alone, which is what
-  binds at a release, and 17 of 20 in control logic (16 alone). The top
-  catches 27 of 30 (90%, by the locked bench alone too) and 15 of 20 in
-  control logic, 13 by the locked bench alone, under the bar of 14 that
-  binds at a release. The lines bench's mark_queue test catches top
-  mutant 102 (the mark queue count's top bit in head 2) and late_comb
-  catches 96 (the tracker's hand-back condition at zone 63); in the
-  partition's draw the zone bench's comb_mid_line catches 105 (the end of
-  stepping in a line).
+- The mutant draw follows the RTL's text, so each change to the tracker
+  moves it. The partition's whole run catches 27 of 30 (90%) with its
+  benches beside the locked one and 26 by the locked bench alone, which is
+  what binds at a release, and 17 of 20 in control logic (by the locked
+  bench alone too). The top catches 27 of 30 (90%, by the locked bench
+  alone too) and 15 of 20 in control logic, 13 by the locked bench alone,
+  under the bar of 14 that binds at a release. The lines bench's
+  mark_queue test catches top mutant 101 (the mark queue count's top bit in
+  head 2) and the BIST bench's refused_memory catches 110.
+- With the tracker stepping in every line, no test of the partition's own
+  benches queues a mark, so the mark queue's lines in the tracker are left
+  uncovered there (partition coverage 98.3% of lines); at the top only the
+  lines bench's mark_queue test fills the queue.
 - mark_queue reaches 16 queued marks only because the cache refill waits
   behind queued zone writes, and its last broadcast meets the update bound
   with no cycle to spare; a change to either would let it pass without
   filling the queue.
 - Partition survivors of this draw, not gone through: 10 (an event FIFO
   entry's gate clock), 12 (the residual window's busy in DRAINED), 28 (a
-  resampler pop condition); control 93 (the tracker's refill choice), 98
-  (the head's BIST history in its busy term) and 107 (ready_valid in the
+  resampler pop condition); control 93 (the tracker's refill choice), 97
+  (the head's BIST history in its busy term) and 106 (ready_valid in the
   tracker's busy).
-- Top survivors in control logic: 103, 109 and 110 are the earlier draw's
-  102, 108 and 109 (a functional access while BIST_EN is 1 or changing,
-  which BIST's start and busy rules exclude; the host address holds through
-  the read), 101 is the earlier 100 (pair_far is 0 in IDLE) and 90 changes
-  nothing under either reset pulse test. These rest on reading the RTL and
-  on the runs named, not on a proof. The top's survivors 4, 16 and 29 of the
-  whole draw were not gone through.
+- Top survivors in control logic: 102, 108 and 109 (a functional access
+  while BIST_EN is 1 or changing, which BIST's start and busy rules
+  exclude; the host address holds through the read), 100 (pair_far is 0 in
+  IDLE) and 90, which changes nothing under either reset pulse test. These
+  rest on reading the RTL and on the runs named, not on a proof. The top's
+  survivors 4, 16 and 29 of the whole draw were not gone through.
 - Registers on the clocked copy of the core reset can take their data from
   registers that `rst_n` clears at once, and the AHB-Lite port's second
   stage samples its first stage's clear, so those get one cycle to resolve,
@@ -237,7 +232,7 @@ the step each one runs. `build/` holds every result.
 | Command | What it does |
 | --- | --- |
 | `make sim`, `make sim-sdt_head` | the top's testbench and the partition's own bench in the simulator |
-| `make sim-zone ZONE_ARGS=+test=<name>`, `make sim-bist`, `make sim-lines LINES_ARGS=+test=<name>` | the benches beside the locked ones: runs of comb peaks (`peak_run`, `peak_run_missing`, `comb_mid_line`, `dense_missing`) and zone tables outside the supported range (`off_range_left`, `off_range_reverse`, `off_range_ahead`, `off_range_drift`) on one partition; BIST status at the end of a run and refused memory writes on the top (`bist_done`, `refused_memory`); and core reset pulses, a filled mark queue and combs from mid-line on the top (`edge_cut`, `short_cut`, `mark_queue`, `late_comb`) |
+| `make sim-zone ZONE_ARGS=+test=<name>`, `make sim-bist`, `make sim-lines LINES_ARGS=+test=<name>` | the benches beside the locked ones: runs of comb peaks (`peak_run`, `peak_run_missing`, `comb_mid_line`, `dense_missing`, `late_peaks`) and zone tables outside the supported range (`off_range_left`, `off_range_reverse`, `off_range_ahead`, `off_range_drift`) on one partition; BIST status at the end of a run and refused memory writes on the top (`bist_done`, `refused_memory`); and core reset pulses, a filled mark queue and combs from mid-line on the top (`edge_cut`, `short_cut`, `mark_queue`, `late_comb`) |
 | `make check-sram-reset`, `make check-raw-reset` | the synthesized netlists checked for a register that reaches an SRAM input through logic and takes an asynchronous clear, and for a register other than the synchronizers' that the raw `rst_n` clears; `-bad` shows each failing |
 | `make synth-sdt_head`, `make synth-shimla_sdt` | synthesis of each level |
 | `make first-synthesis` | `sdt_head` for every accepted `TAPS` |
