@@ -752,8 +752,8 @@ Revision 2
 ----------
 
 Revision 2 (release 1.1) is a metal-only change of the top level. The
-partitions are those of revision 1. Everything above holds for revision 2
-except what this section changes.
+partitions are those of revision 1. Everything above except the items listed
+under Revision 4 holds for revision 2, with the changes of this section.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -845,8 +845,8 @@ Revision 4
 ----------
 
 Revision 4 (release 1.4) is a new mask set on every layer, laid out from the
-RTL. The sections before Revision 2 state revision 4. At the ports it
-differs from revision 3 in these items:
+RTL. It is revision 3 with the changes below, which the sections before
+Revision 2 already state:
 
 * Inside the supported range a head keeps ``pix_ready`` at 1 for any
   pixels, a peak on every second pixel included. Revision 3 lowered it under
